@@ -1,0 +1,11 @@
+package cfr_pkg;
+
+  // butterfly and multiplier operand width, accepted range 16 to 20
+  localparam int BUTTERFLY_WIDTH = 18;
+
+  localparam int POINTS = 2048;
+  localparam int SAMPLE_WIDTH = 16;
+  localparam int EXPONENT_WIDTH = 10;
+  localparam int ANTENNAS = 8;
+
+endpackage

@@ -1,0 +1,84 @@
+# ofdm_cfr: the top, with eight cfr_slice partitions, in both outlines
+kind = "block"
+kit = "asap7"
+cells = 26000                  # the top's own cells: twice the specification's 13,000
+
+[limits]
+ir_drop_pct = 2.2              # the top's share of 3% for each rail; the slice has 0.8%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 1.0             # crossings between clk and pclk, and the asynchronous resets
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "pc_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "sym_strobe"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "uc_*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_latency_cycles"     # FIGURE latency_cycles: first beat in to first sample out
+max = 33000
+
+[[goal]]
+figure = "bench_symbol_cycles"      # FIGURE symbol_cycles: a slice's longest time on one symbol
+max = 35677                         # the shortest symbol period, 2,192 samples at 61.44 Msps
