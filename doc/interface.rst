@@ -1,0 +1,387 @@
+===================
+Ports and registers
+===================
+
+The block ``ofdm_cfr`` has six interfaces: the precoder's subcarrier input,
+the symbol strobe, APB, the eight lanes to the upconverter, the fabric link
+that crosses the block, and scan. Each slice ``cfr_slice`` connects only to the
+top. Section and rule names below refer to the specification of the block
+(Downlink OFDM modulator with crest-factor reduction).
+
+A budget is the part of the clock period taken outside the block. An input
+arrives that long after the clock edge, and an output must be valid that long
+before the next edge. Every input and output of the ``pc_``, ``uc_``,
+``fab_`` and ``apb_`` interfaces is registered at the pins.
+
+Ports of ofdm_cfr
+=================
+
+Clocks, resets and test
+-----------------------
+
+==================  ===  =====  =====  ============  ==============================================
+Port                Dir  Width  Clock  Budget        Function
+==================  ===  =====  =====  ============  ==============================================
+``clk``             in   1                           core clock, 1.0 GHz (100 MHz in shift mode), south edge
+``pclk``            in   1                           APB clock, 100 MHz, asynchronous to ``clk``, west edge
+``rst_n``           in   1      async  1.0 ns max    core reset, active low, west edge
+``presetn``         in   1      async  1.0 ns max    APB reset, active low, west edge
+``scan_en``         in   1      both   3 ns (shift)  1 in shift mode, 0 in functional mode
+``scan_mode``       in   1      both   3 ns (shift)  1 in shift mode, bypasses the reset synchronizers
+``scan_in[17:0]``   in   18     both   3 ns (shift)  chain inputs, chain 17 on ``pclk``, the others on ``clk``
+``scan_out[17:0]``  out  18     both   3 ns (shift)  chain outputs
+==================  ===  =====  =====  ============  ==============================================
+
+Precoder
+--------
+
+The precoder's ports are on the west edge.
+
+===================  ===  =====  =====  ======  ==============================================
+Port                 Dir  Width  Clock  Budget  Function
+===================  ===  =====  =====  ======  ==============================================
+``pc_valid``         in   1      clk    450 ps  a beat is offered
+``pc_first``         in   1      clk    450 ps  the beat is a symbol's first
+``pc_data[63:0]``    in   64     clk    450 ps  bin 2i in bits 31:0 and bin 2i+1 in bits 63:32, each I in the upper and Q in the lower 16 bits
+``pc_antenna[2:0]``  in   3      clk    450 ps  antenna of the beat
+``pc_ready[7:0]``    out  8      clk    450 ps  bit a accepts a beat for antenna a, registered
+``sym_strobe``       in   1      clk    350 ps  one-cycle pulse that opens a symbol slot
+===================  ===  =====  =====  ======  ==============================================
+
+APB
+---
+
+The APB ports are on the west edge. The bus follows APB3 with wait states and
+error response, 32-bit data and word addresses. Address bits 1:0 are ignored.
+
+====================  ===  =====  =====  ======  ==============================================
+Port                  Dir  Width  Clock  Budget  Function
+====================  ===  =====  =====  ======  ==============================================
+``apb_paddr[11:0]``   in   12     pclk   4 ns    byte address
+``apb_psel``          in   1      pclk   4 ns    select
+``apb_penable``       in   1      pclk   4 ns    access phase
+``apb_pwrite``        in   1      pclk   4 ns    1 for a write
+``apb_pwdata[31:0]``  in   32     pclk   4 ns    write data
+``apb_prdata[31:0]``  out  32     pclk   4 ns    read data, valid with ``apb_pready``
+``apb_pready``        out  1      pclk   4 ns    the access completes in this cycle
+``apb_pslverr``       out  1      pclk   4 ns    error, valid with ``apb_pready``
+====================  ===  =====  =====  ======  ==============================================
+
+Upconverter
+-----------
+
+The lanes are on the east edge.
+
+==================  ===  =====  =====  ======  ==============================================
+Port                Dir  Width  Clock  Budget  Function
+==================  ===  =====  =====  ======  ==============================================
+``uc_valid[7:0]``   out  8      clk    400 ps  bit a marks a sample of lane a, one cycle for each sample
+``uc_data[255:0]``  out  256    clk    400 ps  lane a in bits 32a+31:32a, I in the upper and Q in the lower 16 bits
+==================  ===  =====  =====  ======  ==============================================
+
+``uc_data`` of a lane is unspecified in a cycle where its ``uc_valid`` is low.
+
+Fabric link
+-----------
+
+The input side is on the south edge and the output side on the north edge.
+Bit i of ``fab_in_data`` and of ``fab_out_data`` have their pins at the same x.
+
+=======================  ===  =====  =====  ======  ==============================================
+Port                     Dir  Width  Clock  Budget  Function
+=======================  ===  =====  =====  ======  ==============================================
+``fab_in_data[511:0]``   in   512    clk    500 ps  flit from the fronthaul block
+``fab_in_valid``         in   1      clk    500 ps  a flit is sent
+``fab_in_credit``        out  1      clk    500 ps  credit to the fronthaul block
+``fab_out_data[511:0]``  out  512    clk    500 ps  flit to the uplink block
+``fab_out_valid``        out  1      clk    500 ps  a flit is sent
+``fab_out_credit``       in   1      clk    500 ps  credit from the uplink block
+=======================  ===  =====  =====  ======  ==============================================
+
+``fab_out_data`` and ``fab_out_valid`` follow ``fab_in_data`` and
+``fab_in_valid`` exactly three cycles later, and ``fab_in_credit`` follows
+``fab_out_credit`` exactly three cycles later. ``fab_out_data`` is
+unspecified in a cycle where ``fab_out_valid`` is low. The link holds no flow
+control of its own.
+
+Ports of cfr_slice
+==================
+
+Every slice port but ``clk``, ``scan_en`` and ``scan_mode`` is registered
+inside the slice beside its pin, and every top signal to or from a slice is
+registered in the spine beside it. The slice's budgets therefore split the
+period evenly with the top. Every port is on the slice's north edge.
+
+==========================  ===  =====  =====  ============  ==============================================
+Port                        Dir  Width  Clock  Budget        Function
+==========================  ===  =====  =====  ============  ==============================================
+``clk``                     in   1                           clock, a buffered net
+``rst_n``                   in   1      clk    500 ps        synchronous core reset, active low
+``scan_en``                 in   1                           shift enable, a buffered net
+``scan_mode``               in   1                           test mode, a buffered net
+``scan_in[3:0]``            in   4      clk    5 ns (shift)  chain inputs
+``scan_out[3:0]``           out  4      clk    5 ns (shift)  chain outputs
+``in_valid``                in   1      clk    500 ps        a beat for this antenna
+``in_first``                in   1      clk    500 ps        the beat is a symbol's first
+``in_data[63:0]``           in   64     clk    500 ps        two subcarriers, as ``pc_data``
+``in_ready``                out  1      clk    500 ps        no symbol is loading or in process
+``out_valid``               out  1      clk    500 ps        a sample of the lane, one cycle for each sample
+``out_data[31:0]``          out  32     clk    500 ps        the sample, I in bits 31:16
+``tmr_tick``                in   1      clk    500 ps        sample tick, one cycle
+``tmr_start``               in   1      clk    500 ps        the lane's start, in a tick cycle
+``tmr_prefix[10:0]``        in   11     clk    500 ps        prefix length of the slot, valid with ``tmr_start``
+``cfg_clip_level[15:0]``    in   16     clk    500 ps        CLIP_LEVEL
+``cfg_band_start[10:0]``    in   11     clk    500 ps        BAND_START
+``cfg_band_width[11:0]``    in   12     clk    500 ps        BAND_WIDTH, values above 2,048 act as 2,048
+``cfg_out_shift[5:0]``      in   6      clk    500 ps        OUT_SHIFT
+``cfg_twiddle_write``       in   1      clk    500 ps        one-cycle pulse, writes both twiddle macros
+``cfg_twiddle_addr[7:0]``   in   8      clk    500 ps        table word k-1
+``cfg_twiddle_data[31:0]``  in   32     clk    500 ps        {C_k, S_k}
+``sts_busy``                out  1      clk    500 ps        a symbol is loading or in process
+``sts_underrun``            out  1      clk    500 ps        one-cycle pulse for each underrun
+``sts_framing_error``       out  1      clk    500 ps        one-cycle pulse for each framing error
+==========================  ===  =====  =====  ============  ==============================================
+
+``in_ready`` is a symbol-level ready, not a beat-level one. It falls at an
+accepted first beat and rises when pass 30 ends, so the 1,023 beats after the
+first arrive while it is low. The distributor gates beats by antenna, so the
+slice sees only its own.
+
+Registers
+=========
+
+The register file is in ``clk`` and is reset by ``rst_n``. Registers are 32
+bits wide at byte addresses. Bits outside the fields are ignored on a write
+and read as 0.
+
+==============  =================  ================  ======  ================================================
+Address         Name               Access            Reset   Fields
+==============  =================  ================  ======  ================================================
+0x000           CLIP_LEVEL         RW                0xFFFF  [15:0] clip level A in output units
+0x004           BAND_START         RW                0       [10:0] first bin of the band
+0x008           BAND_WIDTH         RW                2,048   [11:0] bins in the band, values above 2,048 read back as written and act as 2,048
+0x00C           OUT_SHIFT          RW                0       [5:0] output shift G, two's complement
+0x010           PREFIX_NORMAL      RW                144     [10:0] normal prefix length in samples
+0x014           PREFIX_LONG        RW                176     [10:0] long prefix length in samples
+0x018           SYMBOL_NUMBER      RW                0       [3:0] number that the next strobe takes (0 to 13), a write arms the timer
+0x01C           STATUS             RO                0       [7:0] slice a busy, [8] SYNCED
+0x020 + 4a      START_DELAY[a]     RW                0       [15:0] start delay of lane a in cycles, a = 0 to 7
+0x040 + 4a      UNDERRUNS[a]       RO, write clears  0       [15:0] underruns of lane a, saturating
+0x060 + 4a      FRAMING_ERRORS[a]  RO, write clears  0       [15:0] framing errors of antenna a, saturating
+0x400 + 4(k-1)  TWIDDLE[k-1]       WO, reads 0               [31:16] C_k, [15:0] S_k, k = 1 to 256
+==============  =================  ================  ======  ================================================
+
+A read of SYMBOL_NUMBER returns the number that the next strobe takes. A write
+of 14 or 15 is taken as 0 and reads back as 0. A write of STATUS does nothing.
+A write of any value to UNDERRUNS[a] or FRAMING_ERRORS[a] clears it. A write
+of TWIDDLE[k-1] is sent to both twiddle macros of every slice and takes effect
+before any later APB access completes. The twiddle table has no reset value
+and survives a core reset.
+
+Every other address (0x080 to 0x3FC and 0x800 to 0xFFC) completes with
+``apb_pslverr`` = 1. A read there returns 0 and a write does nothing.
+Accesses to mapped addresses complete with ``apb_pslverr`` = 0.
+
+An access completes within 10 ``pclk`` cycles of its setup phase when no
+reset meets it, back-to-back accesses included.
+
+Interface timing
+================
+
+Precoder timing
+---------------
+
+A transfer for antenna a takes place in a cycle with ``pc_valid`` = 1,
+``pc_ready[a]`` = 1 and ``pc_antenna`` = a. A beat that is not transferred is
+not seen, and the precoder can hold it or offer another. Gaps between the beats
+of a burst are allowed.
+
+Each symbol of an antenna is a burst of 1,024 beats, the first with
+``pc_first``. Antenna a's burst follows antenna 0's by 1,024a cycles, and
+antenna 0's first beat reaches the pins T_lead = 32,880 cycles before the
+strobe that opens the slot in which the symbol is sent (specification,
+Burst lead and start delays). ``pc_ready[a]`` falls in the cycle after the
+transfer of beat 1,024 and rises again when slice a can take the next symbol,
+32,836 cycles after the first beat by the budget (specification, Symbol
+time).
+
+Strobe timing
+-------------
+
+``sym_strobe`` is a one-cycle pulse. At the nominal rate strobes come every
+35,677 or 35,678 cycles for a normal-prefix slot and 36,198 cycles after the
+strobe of a long-prefix slot, so every slot holds its prefix and 2,048 ticks
+exactly. Strobes are ignored during a core reset and until SYMBOL_NUMBER has
+been written after it.
+
+Upconverter timing
+------------------
+
+Every sample leaves at a sample tick. ``uc_valid[a]`` is high for one cycle
+for each sample of lane a and low at every other time, including between
+slots and before the lane's first start. Lane a starts its slot at the first
+tick at or after the strobe plus START_DELAY[a], and its first sample reaches
+the pins D_tick cycles after that tick (specification, Schedule depths). A
+lane sends the prefix of L samples and then the 2,048 samples of the symbol,
+or L + 2,048 zeros with valid after an underrun.
+
+Lane offsets
+------------
+
+With START_DELAY[a] = 1,024a, lane a leaves after lane 0 by the offsets below,
+because its start falls on the first tick at or after its delay. Every slot
+repeats them, and every lane keeps the same sample rate.
+
+====  ==============  ================  ===================
+Lane  START_DELAY[a]  Offset in cycles  Offset in samples
+====  ==============  ================  ===================
+0     0               0                 0
+1     1,024           1,026             63
+2     2,048           2,051             126
+3     3,072           3,077             189
+4     4,096           4,102             252
+5     5,120           5,127             315
+6     6,144           6,153             378
+7     7,168           7,178             441
+====  ==============  ================  ===================
+
+The offset in samples is ceil(1,024a x 192 / 3,125), and the offset in cycles
+is the tick of that sample, ceil(samples x 3,125 / 192).
+
+Requests that meet
+==================
+
+Where two requests meet on one address or resource, the outcome is as below.
+Where the order is free, either outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Twiddle write while an engine reads the table
+     - The write always takes effect. The samples of a symbol whose passes run
+       during the write are unspecified. The write never stops a symbol or a
+       lane, and symbols whose passes start after the last write are correct.
+       Software writes the table while STATUS shows every slice idle.
+   * - Configuration write during a symbol
+     - CLIP_LEVEL, BAND_START, BAND_WIDTH and OUT_SHIFT are taken by each
+       slice when a symbol's load ends. A write whose access completes at
+       least 16 ``clk`` cycles before the last beat of a burst reaches the pins
+       applies to that symbol. A write whose setup phase comes at least 16
+       cycles after it applies to the next. Between the two the order is
+       free. A symbol keeps its configuration to the end of its playout.
+   * - Write of PREFIX_NORMAL, PREFIX_LONG or START_DELAY[a] during a slot
+     - Takes effect at the next strobe. A write within 16 ``clk`` cycles of a
+       strobe can take effect at that strobe or the next, and the order is
+       free.
+   * - Write of SYMBOL_NUMBER near a strobe
+     - A strobe more than 16 ``clk`` cycles after the write's access completes
+       takes the written number. Within that time the order is free.
+   * - Clearing write of a counter while it counts
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - APB access during a core reset
+     - ``apb_pready`` stays low until the core is out of reset, and the access
+       then completes within 10 ``pclk`` cycles of ``rst_n`` rising. A write is
+       applied after the reset, and it may also have been applied before. A
+       read returns the value after the reset, or the value before it if the
+       access completed before the reset reached the register file.
+   * - APB access at the end of presetn
+     - The bridge starts a request when it first sees ``apb_psel``, in either
+       phase, so an access whose setup phase falls in the last cycles of
+       presetn or in the first cycle after it completes normally.
+   * - presetn during an access
+     - The access ends without ``apb_pready``. A write is applied once or not
+       at all. Read data is lost. The next access after presetn completes
+       normally.
+   * - Strobe early (before the slot's prefix and 2,048 ticks have passed)
+     - The strobe opens a new slot. It restarts the ticks, advances the symbol
+       number and replaces every start still pending. Each lane's new start
+       cuts its running playout, whose remaining samples are not sent, and
+       plays its oldest complete symbol or underruns.
+   * - Strobe late
+     - Each lane ends its playout after its prefix and 2,048 ticks and holds
+       ``uc_valid`` low until its next start. Complete symbols wait in their
+       buffers.
+   * - Strobe twice (a second strobe in the same slot)
+     - Each strobe counts as a slot of its own, with the effects of an early
+       strobe. A lane that started after the first strobe starts again after
+       the second, so it cuts its playout and takes its next complete symbol or
+       underruns.
+   * - Strobe never (a slot without a strobe)
+     - No lane starts. Each lane ends its playout and holds ``uc_valid`` low.
+       The symbol number does not advance. Complete symbols wait. Once both
+       signal buffers of a slice hold waiting symbols, the engine waits before
+       pass 6 of the next, ``pc_ready[a]`` stays low and the precoder is held.
+       At the next strobe each lane plays its oldest complete symbol.
+   * - Beats for an antenna whose slice is busy
+     - ``pc_ready[a]`` is low from the cycle after beat 1,024 until the slice
+       can take a symbol, so no beat is transferred. Other antennas are not
+       affected.
+   * - ``pc_first`` in the middle of a load
+     - The distributor restarts its count with this beat. The slice abandons
+       the partial symbol, loads the new one from this beat and counts a
+       framing error. The abandoned symbol never reaches the lane.
+   * - Beats before the first ``pc_first`` after a core reset
+     - They are transferred while ``pc_ready[a]`` is high and dropped by the
+       slice, which counts nothing.
+   * - Underrun
+     - A lane that has started before and finds no complete symbol at a start
+       sends L + 2,048 zeros with valid and counts one underrun. The symbol
+       that is loading or in process is marked late and dropped when it
+       completes. Later symbols are played on time. A lane that has never
+       started since the core reset stays idle and counts nothing.
+   * - Fabric across a core reset or presetn
+     - Not affected. Every flit and every credit arrives in order three cycles
+       later, before, during and after the reset.
+   * - Access to an unmapped address
+     - Completes with ``apb_pslverr`` = 1. A read returns 0 and a write does
+       nothing.
+
+Integration notes
+=================
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and enters at the centre of the south edge. ``pclk``
+runs at 100 MHz, asynchronous to ``clk``, and enters on the west edge. In shift
+mode both run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
+
+Resets
+------
+
+``rst_n`` must be low for at least 8 ``clk`` cycles and ``presetn`` for at
+least 4 ``pclk`` cycles. Either can be asserted at any time, alone or with the
+other. A core reset keeps the twiddle table, but returns every register to its
+reset value, so after it software writes the configuration, START_DELAY[0] to
+START_DELAY[7] and then SYMBOL_NUMBER, with the number of the symbol that the
+next strobe opens. No lane sends anything before that write. A presetn alone
+leaves the registers and the traffic as they are.
+
+Precoder burst timing
+---------------------
+
+The precoder sends the bursts of the eight antennas in order, 1,024 cycles
+apart, antenna 0's first beat T_lead = 32,880 cycles before the strobe that
+opens the symbol's slot. With START_DELAY[a] = 1,024a every antenna meets the
+latency requirement of 33,000 cycles with a margin of at least 50 cycles
+between completion and start. A precoder that leads by less adds the
+difference to every start delay, and the lane offsets then shift with it.
+
+Upconverter lane offsets
+------------------------
+
+Lane a's slot starts START_DELAY[a] after lane 0's, rounded up to the next
+tick, as the table of lane offsets shows. The upconverter aligns the lanes by
+these offsets. Every lane runs at 61.44 Msps on average and all lanes share
+one tick grid, which restarts at each strobe.
+
+Fabric link at reset
+--------------------
+
+The link takes no reset, so neither ``rst_n`` nor ``presetn`` drops a flit or
+a credit. After power-up its valid and credit stages are unknown until the
+link's ends hold ``fab_in_valid`` and ``fab_out_credit`` low for at least three
+cycles. Its data outputs are unknown until the first flit has passed.
