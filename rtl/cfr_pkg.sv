@@ -8,4 +8,7 @@ package cfr_pkg;
   localparam int EXPONENT_WIDTH = 10;
   localparam int ANTENNAS = 8;
 
+  localparam int CLIP_LATENCY = 12;
+  localparam int PLAYOUT_READ_LATENCY = 2;
+
 endpackage
