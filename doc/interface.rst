@@ -198,11 +198,11 @@ of a burst are allowed.
 
 Each symbol of an antenna is a burst of 1,024 beats, the first with
 ``pc_first``. Antenna a's burst follows antenna 0's by 1,024a cycles, and
-antenna 0's first beat reaches the pins T_lead = 32,880 cycles before the
+antenna 0's first beat reaches the pins T_lead = 32,220 cycles before the
 strobe that opens the slot in which the symbol is sent (specification,
 Burst lead and start delays). ``pc_ready[a]`` falls in the cycle after the
 transfer of beat 1,024 and rises again when slice a can take the next symbol,
-32,836 cycles after the first beat by the budget (specification, Symbol
+32,175 cycles after the first beat by the budget (specification, Symbol
 time).
 
 Strobe timing
@@ -327,11 +327,11 @@ Where the order is free, either outcome is correct.
      - They are transferred while ``pc_ready[a]`` is high and dropped by the
        slice, which counts nothing.
    * - Underrun
-     - A lane that has started before and finds no complete symbol at a start
+     - A lane that has played a symbol since reset and finds no complete symbol at a start
        sends L + 2,048 zeros with valid and counts one underrun. The symbol
        that is loading or in process is marked late and dropped when it
-       completes. Later symbols are played on time. A lane that has never
-       started since the core reset stays idle and counts nothing.
+       completes. Later symbols are played on time. A lane that has played no
+       symbol since the core reset stays idle and counts nothing.
    * - Fabric across a core reset or presetn
      - Not affected. Every flit and every credit arrives in order three cycles
        later, before, during and after the reset.
@@ -364,7 +364,7 @@ Precoder burst timing
 ---------------------
 
 The precoder sends the bursts of the eight antennas in order, 1,024 cycles
-apart, antenna 0's first beat T_lead = 32,880 cycles before the strobe that
+apart, antenna 0's first beat T_lead = 32,220 cycles before the strobe that
 opens the symbol's slot. With START_DELAY[a] = 1,024a every antenna meets the
 latency requirement of 33,000 cycles with a margin of at least 50 cycles
 between completion and start. A precoder that leads by less adds the

@@ -93,7 +93,7 @@ module cfr_output_stage (
       if (tick & (mode == PLAY) & (start | last)) begin
         play_buffer <= buffer;
       end
-      if (start) begin
+      if (take) begin
         started <= 1'b1;
       end
       if (take) begin

@@ -1,7 +1,7 @@
 package cfr_pkg;
 
   // butterfly and multiplier operand width, accepted range 16 to 20
-  localparam int BUTTERFLY_WIDTH = 18;
+  localparam int BUTTERFLY_WIDTH = 16;
 
   localparam int POINTS = 2048;
   localparam int SAMPLE_WIDTH = 16;
