@@ -1,0 +1,797 @@
+`timescale 1ns/1ps
+
+module cfr_slice_tb;
+
+  // tick at the slice pins to its out_valid at the pins, in clk edges
+  localparam int TICK_TO_SAMPLE_CYCLES = 7;
+
+  // the port registers delay in_ready and the status pulses by one edge each way
+  localparam int RESET_ENTRY_CYCLES = 3;
+  localparam int RESET_CYCLES = 8;
+  localparam int PULSE_WINDOW = 12;
+
+  localparam int SLOT_CYCLES = 35677;
+  localparam int LONG_SLOT_CYCLES = 36198;
+  localparam int SYMBOL_SAMPLES = 2048;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int LINE_DEPTH = 64;
+  localparam int JUDGE_WINDOW = 8;
+  localparam int PREFIX_NORMAL = 144;
+  localparam int PREFIX_LONG = 176;
+
+  `include "tb/cfr_tb_vectors.svh"
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+
+  logic in_valid = 1'b0;
+  logic in_first = 1'b0;
+  logic [63:0] in_data = '0;
+  logic in_ready;
+
+  logic out_valid;
+  logic [31:0] out_data;
+
+  logic tmr_tick = 1'b0;
+  logic tmr_start = 1'b0;
+  logic [10:0] tmr_prefix = '0;
+
+  logic [15:0] cfg_clip_level = 16'hffff;
+  logic [10:0] cfg_band_start = '0;
+  logic [11:0] cfg_band_width = 12'd2048;
+  logic [5:0] cfg_out_shift = '0;
+  logic cfg_twiddle_write = 1'b0;
+  logic [7:0] cfg_twiddle_addr = '0;
+  logic [31:0] cfg_twiddle_data = '0;
+
+  logic sts_busy;
+  logic sts_underrun;
+  logic sts_framing_error;
+
+  cfr_slice dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .in_valid          (in_valid),
+    .in_first          (in_first),
+    .in_data           (in_data),
+    .in_ready          (in_ready),
+    .out_valid         (out_valid),
+    .out_data          (out_data),
+    .tmr_tick          (tmr_tick),
+    .tmr_start         (tmr_start),
+    .tmr_prefix        (tmr_prefix),
+    .cfg_clip_level    (cfg_clip_level),
+    .cfg_band_start    (cfg_band_start),
+    .cfg_band_width    (cfg_band_width),
+    .cfg_out_shift     (cfg_out_shift),
+    .cfg_twiddle_write (cfg_twiddle_write),
+    .cfg_twiddle_addr  (cfg_twiddle_addr),
+    .cfg_twiddle_data  (cfg_twiddle_data),
+    .sts_busy          (sts_busy),
+    .sts_underrun      (sts_underrun),
+    .sts_framing_error (sts_framing_error)
+  );
+
+  // clock
+  string test_name;
+  real clk_period = 1.0;
+  int cycle = 0;
+  realtime clk_drive_time = -1.0;
+
+  // inputs change a quarter period after the rising edge, clear of the clock gates' enable latches
+  event clk_drive;
+  int watchdog_cycles = 400000;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      clk_period = text.atoreal();
+    end
+    forever begin
+      #(clk_period / 2.0);
+      cycle++;
+      clk = 1'b1;
+      #(clk_period / 4.0);
+      clk_drive_time = $realtime;
+      -> clk_drive;
+      #(clk_period / 4.0);
+      clk = 1'b0;
+    end
+  end
+
+  // model of the lane and of the symbols the slice holds
+  bit lane_started;
+  bit lane_playing;
+  int lane_index;
+  int lane_length;
+  int lane_prefix;
+  int lane_symbol;
+  int lane_starts;
+
+  int entry_symbol [QUEUE_DEPTH];
+  int entry_first [QUEUE_DEPTH];
+  int entry_beats [QUEUE_DEPTH];
+  int entry_done [QUEUE_DEPTH];
+  int queue_head;
+  int queue_count;
+  int process_slot;
+  int late_start;
+  int sender_symbol;
+
+  int expected_underruns;
+  int expected_framing;
+  int underrun_pulses;
+  int framing_pulses;
+  int underrun_due;
+  int framing_due;
+  bit allow_underrun;
+  int compare_from;
+  int mismatches;
+  int symbols_played;
+  int symbol_time;
+  int symbol_time_max;
+
+  logic expect_valid [LINE_DEPTH];
+  logic [31:0] expect_data [LINE_DEPTH];
+  int expect_symbol [LINE_DEPTH];
+  int expect_position [LINE_DEPTH];
+
+  bit armed;
+  int reset_low_edges;
+  int ready_steady;
+  int release_edges;
+  logic last_ready;
+
+  function automatic void model_reset(int now);
+    lane_started = 1'b0;
+    lane_playing = 1'b0;
+    queue_head = 0;
+    queue_count = 0;
+    process_slot = -1;
+    late_start = -1;
+    underrun_due = 0;
+    framing_due = 0;
+    compare_from = now + RESET_ENTRY_CYCLES + TICK_TO_SAMPLE_CYCLES;
+    for (int i = 0; i < LINE_DEPTH; i++) begin
+      expect_valid[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic int queue_slot(int position);
+    return (queue_head + position) % QUEUE_DEPTH;
+  endfunction
+
+  function automatic void ready_rise(int now);
+    if (process_slot < 0 || entry_beats[process_slot] < 1024) begin
+      return;
+    end
+    entry_done[process_slot] = now;
+    symbol_time = now - entry_first[process_slot];
+    if (symbol_time > symbol_time_max) begin
+      symbol_time_max = symbol_time;
+    end
+    if (late_start >= 0 && now - late_start < JUDGE_WINDOW) begin
+      fail($sformatf("completion %0d cycles after a start, too close to judge", now - late_start));
+    end
+    process_slot = -1;
+    late_start = -1;
+  endfunction
+
+  function automatic void accept_beat(bit first, int now);
+    int slot;
+    slot = process_slot;
+    if (slot >= 0 && entry_beats[slot] == 1024) begin
+      return;
+    end
+    if (first) begin
+      if (slot >= 0) begin
+        expected_framing++;
+        framing_due++;
+        if (queue_count > 0 && queue_slot(queue_count - 1) == slot) begin
+          queue_count--;
+        end
+      end
+      if (queue_count == QUEUE_DEPTH) begin
+        fail("bench queue overflow");
+        return;
+      end
+      slot = queue_slot(queue_count);
+      queue_count++;
+      entry_symbol[slot] = sender_symbol;
+      entry_first[slot] = now;
+      entry_beats[slot] = 1;
+      entry_done[slot] = -1;
+      process_slot = slot;
+      late_start = -1;
+    end else if (slot >= 0) begin
+      entry_beats[slot]++;
+    end
+  endfunction
+
+  function automatic void lane_start(int prefix, int now);
+    int slot;
+    lane_starts++;
+    lane_prefix = prefix;
+    lane_length = prefix + SYMBOL_SAMPLES;
+    lane_index = 0;
+    slot = queue_count > 0 ? queue_head : -1;
+    if (slot >= 0 && entry_done[slot] >= 0) begin
+      lane_symbol = entry_symbol[slot];
+      lane_playing = 1'b1;
+      lane_started = 1'b1;
+      symbols_played++;
+      queue_head = (queue_head + 1) % QUEUE_DEPTH;
+      queue_count--;
+      return;
+    end
+    if (slot >= 0) begin
+      if (now - entry_first[slot] < JUDGE_WINDOW) begin
+        fail($sformatf("first beat %0d cycles before a start, too close to judge", now - entry_first[slot]));
+      end
+      late_start = now;
+      queue_head = (queue_head + 1) % QUEUE_DEPTH;
+      queue_count--;
+    end
+    if (lane_started) begin
+      lane_symbol = -1;
+      lane_playing = 1'b1;
+      expected_underruns++;
+      underrun_due++;
+      if (!allow_underrun) begin
+        fail($sformatf("underrun at edge %0d", now));
+      end
+    end else begin
+      lane_playing = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_lane(int now);
+    int line;
+    line = now % LINE_DEPTH;
+    if (now >= compare_from) begin
+      if (out_valid !== expect_valid[line]) begin
+        mismatches++;
+        fail($sformatf("out_valid %b at edge %0d, expected %b (symbol %0d, sample %0d)",
+                       out_valid, now, expect_valid[line], expect_symbol[line], expect_position[line]));
+      end else if (expect_valid[line] && out_data !== expect_data[line]) begin
+        mismatches++;
+        fail($sformatf("sample %0d of symbol %0d is %h at edge %0d, expected %h",
+                       expect_position[line], expect_symbol[line], out_data, now, expect_data[line]));
+      end
+    end
+    expect_valid[line] = 1'b0;
+  endfunction
+
+  function automatic void lane_step(int now);
+    int line;
+    if (!tmr_tick) begin
+      if (tmr_start) begin
+        fail("bench drove a start outside a tick");
+      end
+      return;
+    end
+    line = (now + TICK_TO_SAMPLE_CYCLES) % LINE_DEPTH;
+    if (tmr_start) begin
+      lane_start(int'(tmr_prefix), now);
+    end else if (lane_playing) begin
+      lane_index++;
+      if (lane_index >= lane_length) begin
+        lane_playing = 1'b0;
+      end
+    end
+    if (lane_playing) begin
+      expect_valid[line] = 1'b1;
+      expect_data[line] = playout_sample(lane_symbol, lane_index, lane_prefix);
+      expect_symbol[line] = lane_symbol;
+      expect_position[line] = lane_index;
+    end
+  endfunction
+
+  // status pulses must follow the event that the model predicts
+  function automatic void check_pulses();
+    if (sts_underrun === 1'b1) begin
+      underrun_pulses++;
+      if (underrun_due == 0) begin
+        fail("sts_underrun without an underrun");
+      end else begin
+        underrun_due--;
+      end
+    end else if (sts_underrun !== 1'b0) begin
+      fail("sts_underrun unknown");
+    end
+    if (sts_framing_error === 1'b1) begin
+      framing_pulses++;
+      if (framing_due == 0) begin
+        fail("sts_framing_error without a framing error");
+      end else begin
+        framing_due--;
+      end
+    end else if (sts_framing_error !== 1'b0) begin
+      fail("sts_framing_error unknown");
+    end
+  endfunction
+
+  int pulse_wait;
+
+  always @(posedge clk) begin : monitor
+    int now;
+    now = cycle;
+    if (!rst_n) begin
+      if (reset_low_edges == 0) begin
+        model_reset(now);
+      end
+      reset_low_edges++;
+      release_edges = 0;
+      if (armed && reset_low_edges > RESET_ENTRY_CYCLES && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready %b at edge %0d during the reset", in_ready, now));
+      end
+      check_lane(now);
+    end else begin
+      if (reset_low_edges > 0) begin
+        armed = 1'b1;
+      end
+      reset_low_edges = 0;
+      if (armed) begin
+        if (in_ready && !last_ready) begin
+          ready_rise(now);
+        end
+        if (in_valid) begin
+          accept_beat(in_first, now);
+        end
+        check_lane(now);
+        lane_step(now);
+        if (now >= compare_from) begin
+          check_pulses();
+        end
+
+        // sts_busy is the inverse of in_ready once both have settled
+        release_edges++;
+        ready_steady = in_ready === last_ready && release_edges > RESET_CYCLES ? ready_steady + 1 : 0;
+        if (ready_steady > 2 && sts_busy !== !in_ready) begin
+          fail($sformatf("sts_busy %b with in_ready %b at edge %0d", sts_busy, in_ready, now));
+        end
+
+        // a due pulse that has not come in time
+        pulse_wait = underrun_due > 0 || framing_due > 0 ? pulse_wait + 1 : 0;
+        if (pulse_wait > PULSE_WINDOW) begin
+          fail($sformatf("missing status pulse at edge %0d (underruns %0d, framing errors %0d due)",
+                         now, underrun_due, framing_due));
+          underrun_due = 0;
+          framing_due = 0;
+        end
+      end
+    end
+    last_ready = in_ready;
+
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      end_run();
+    end
+    if (error_count > error_limit) begin
+      end_run();
+    end
+  end
+
+  task automatic check_counts();
+    if (underrun_pulses != expected_underruns || framing_pulses != expected_framing) begin
+      fail($sformatf("%0d underrun and %0d framing pulses, expected %0d and %0d",
+                     underrun_pulses, framing_pulses, expected_underruns, expected_framing));
+    end
+  endtask
+
+  task automatic end_run();
+    $display("%s: %0d symbols played, %0d mismatching samples, %0d underruns, %0d framing errors, symbol time %0d cycles",
+             test_name, symbols_played, mismatches, underrun_pulses, framing_pulses, symbol_time_max);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // drivers change inputs at the drive events
+  task automatic wait_until(input int target);
+    if ($realtime != clk_drive_time) begin
+      @(clk_drive);
+    end
+    while (cycle < target - 1) begin
+      @(clk_drive);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    wait_until(cycle + 1 + count);
+  endtask
+
+  // ticks restart at every start, as the symbol timer gives them
+  int tick_accumulator = 0;
+  int start_request = -1;
+  int start_prefix = 0;
+  int last_start = -1;
+
+  always @(clk_drive) begin : ticks
+    tmr_start = 1'b0;
+    if (start_request >= 0 && cycle + 1 >= start_request) begin
+      tick_accumulator = 0;
+      tmr_tick = 1'b1;
+      tmr_start = 1'b1;
+      tmr_prefix = 11'(start_prefix);
+      start_request = -1;
+      last_start = cycle + 1;
+    end else begin
+      tick_accumulator += TICK_STEP;
+      tmr_tick = tick_accumulator >= TICK_MODULUS;
+      if (tmr_tick) begin
+        tick_accumulator -= TICK_MODULUS;
+      end
+      tmr_prefix = 11'($urandom);
+    end
+  end
+
+  task automatic start_at(input int target, input int prefix);
+    wait_until(target - 1);
+    start_request = target;
+    start_prefix = prefix;
+    wait_until(target + 1);
+  endtask
+
+  task automatic set_config(input int index);
+    cfg_clip_level = case_word(index, 2);
+    cfg_band_start = case_word(index, 3);
+    cfg_band_width = case_word(index, 4);
+    cfg_out_shift = case_word(index, 5);
+  endtask
+
+  task automatic scramble_config();
+    cfg_clip_level = $urandom;
+    cfg_band_start = $urandom;
+    cfg_band_width = $urandom;
+    cfg_out_shift = $urandom;
+  endtask
+
+  // one burst with its configuration; the configuration is scrambled once the load has been taken
+  task automatic send_symbol(input int index, input int symbol, input int earliest, input int gap_percent = 0,
+                             input int beats = 1024, input bit with_first = 1'b1, input bit when_ready = 1'b1);
+    int line;
+    wait_until(earliest);
+    while (when_ready && with_first && in_ready !== 1'b1) begin
+      @(clk_drive);
+    end
+    set_config(index);
+    line = symbol_beat_line[symbol];
+    sender_symbol = symbol;
+    for (int beat = 0; beat < beats; beat++) begin
+      while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+        in_valid = 1'b0;
+        in_first = 1'($urandom);
+        in_data = {$urandom, $urandom};
+        @(clk_drive);
+      end
+      in_valid = 1'b1;
+      in_first = with_first && beat == 0;
+      in_data = beat_memory[line + beat];
+      @(clk_drive);
+    end
+    in_valid = 1'b0;
+    in_first = 1'b0;
+    in_data = {$urandom, $urandom};
+    wait_cycles(16);
+    scramble_config();
+  endtask
+
+  task automatic wait_ready();
+    wait_until(0);
+    while (in_ready !== 1'b1) begin
+      @(clk_drive);
+    end
+  endtask
+
+  task automatic wait_lane_idle();
+    wait_until(0);
+    while (lane_playing) begin
+      @(clk_drive);
+    end
+    wait_cycles(TICK_TO_SAMPLE_CYCLES + PULSE_WINDOW);
+  endtask
+
+  task automatic write_twiddles(input bit scrambled);
+    for (int k = 0; k < 256; k++) begin
+      cfg_twiddle_write = 1'b1;
+      cfg_twiddle_addr = 8'(k);
+      cfg_twiddle_data = scrambled ? $urandom : twiddle_memory[k];
+      @(clk_drive);
+      cfg_twiddle_write = 1'b0;
+      cfg_twiddle_addr = 8'($urandom);
+      cfg_twiddle_data = $urandom;
+      @(clk_drive);
+    end
+  endtask
+
+  task automatic bring_up();
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic slice_reset();
+    wait_until(0);
+    rst_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+  endtask
+
+  // symbols loaded as soon as the slice is ready and played one a slot
+  task automatic run_symbols(input int index [$], input int symbol [$], input int first_prefix_long);
+    int starts;
+    int slot_start;
+    int count;
+
+    count = symbol.size();
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 40000 * count + LONG_SLOT_CYCLES + 20000;
+    fork
+      begin
+        for (int s = 0; s < count; s++) begin
+          wait_ready();
+          send_symbol(index[s], symbol[s], cycle + 1);
+        end
+      end
+      begin
+        wait_until(cycle + 2);
+        while (in_ready) begin
+          @(clk_drive);
+        end
+        wait_ready();
+        slot_start = cycle + 100;
+        for (starts = 0; starts < count; starts++) begin
+          start_at(slot_start, starts == first_prefix_long ? PREFIX_LONG : PREFIX_NORMAL);
+          slot_start += starts == first_prefix_long ? LONG_SLOT_CYCLES : SLOT_CYCLES;
+        end
+      end
+    join
+    wait_lane_idle();
+  endtask
+
+  task automatic test_workload();
+    int index;
+    int cases [$];
+    int symbols [$];
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      cases.push_back(index);
+      symbols.push_back(define_symbol(index, s, 0));
+    end
+    cases.push_back(index);
+    symbols.push_back(define_symbol(index, 0, 5));
+    run_symbols(cases, symbols, 1);
+    if (symbols_played != 5) begin
+      fail($sformatf("%0d symbols played, expected 5", symbols_played));
+    end
+  endtask
+
+  task automatic test_cases(input string names [$], input int antenna_step, input int most);
+    int index;
+    int cases [$];
+    int symbols [$];
+    allow_underrun = 1'b0;
+    foreach (names[i]) begin
+      load_case(names[i], index);
+      for (int s = 0; s < case_symbols(index) && s < most; s++) begin
+        cases.push_back(index);
+        symbols.push_back(define_symbol(index, s, (antenna_step * (i + s) + 1) % case_antennas(index)));
+      end
+    end
+    if (error_count > 0) begin
+      return;
+    end
+    run_symbols(cases, symbols, -1);
+    if (symbols_played != symbols.size()) begin
+      fail($sformatf("%0d symbols played, expected %0d", symbols_played, symbols.size()));
+    end
+  endtask
+
+  // the table is written twice, so the first values must be overwritten
+  task automatic test_twiddle_write();
+    int index;
+    load_case("twiddle_points", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b1);
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 120000;
+    send_symbol(index, define_symbol(index, 0, 6), cycle + 1);
+    wait_ready();
+    send_symbol(index, define_symbol(index, 0, 3), cycle + 1);
+    start_at(cycle + 200, PREFIX_NORMAL);
+    wait_ready();
+    start_at(last_start + SLOT_CYCLES, PREFIX_NORMAL);
+    wait_lane_idle();
+    if (symbols_played != 2) begin
+      fail($sformatf("%0d symbols played, expected 2", symbols_played));
+    end
+  endtask
+
+  // beats before a first beat, a first beat in mid-load, beats while in process
+  task automatic test_framing();
+    int index;
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 90000;
+    send_symbol(index, define_symbol(index, 1, 2), cycle + 1, 0, 300, 1'b0);
+    send_symbol(index, define_symbol(index, 0, 2), cycle + 1, 20, 700);
+    send_symbol(index, define_symbol(index, 0, 3), cycle + 1, 10, 400, 1'b1, 1'b0);
+    send_symbol(index, define_symbol(index, 2, 4), cycle + 1, 10, 1024, 1'b1, 1'b0);
+
+    // junk beats and first beats while the symbol is in process
+    wait_cycles(2000);
+    for (int beat = 0; beat < 200; beat++) begin
+      in_valid = 1'($urandom);
+      in_first = $urandom_range(9) == 0;
+      in_data = {$urandom, $urandom};
+      @(clk_drive);
+    end
+    in_valid = 1'b0;
+    in_first = 1'b0;
+    wait_ready();
+    start_at(cycle + 100, PREFIX_LONG);
+    wait_lane_idle();
+    if (expected_framing != 2 || symbols_played != 1) begin
+      fail("the framing run did not give two framing errors and one symbol");
+    end
+  endtask
+
+  // a start before any symbol, a symbol, an underrun with a late symbol, a missed start, and recovery
+  task automatic test_underrun();
+    int index;
+    int slot_start;
+    load_case("clip_none", index);
+    allow_underrun = 1'b1;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 300000;
+
+    // never started, so a start with nothing complete stays idle
+    start_at(cycle + 40, PREFIX_NORMAL);
+    send_symbol(index, define_symbol(index, 0, 0), cycle + 1);
+    wait_ready();
+    slot_start = cycle + 60;
+    start_at(slot_start, PREFIX_NORMAL);
+    if (expected_underruns != 0) begin
+      fail("a lane that never started counted an underrun");
+    end
+
+    // the next symbol arrives late, so its slot underruns and the symbol is dropped
+    send_symbol(index, define_symbol(index, 1, 1), slot_start + SLOT_CYCLES - symbol_time + 400);
+    slot_start += SLOT_CYCLES;
+    start_at(slot_start, PREFIX_NORMAL);
+
+    // two symbols wait through a missing start, so the third waits for a buffer
+    wait_ready();
+    send_symbol(index, define_symbol(index, 0, 2), cycle + 1);
+    wait_ready();
+    send_symbol(index, define_symbol(index, 1, 3), cycle + 1);
+    slot_start += 2 * SLOT_CYCLES;
+    start_at(slot_start, PREFIX_LONG);
+    fork
+      begin
+        wait_ready();
+        send_symbol(index, define_symbol(index, 0, 4), cycle + 1);
+      end
+      begin
+        slot_start += LONG_SLOT_CYCLES;
+        start_at(slot_start, PREFIX_NORMAL);
+      end
+    join
+    wait_ready();
+    slot_start += SLOT_CYCLES;
+    if (slot_start < cycle + 100) begin
+      slot_start = cycle + 100;
+    end
+    start_at(slot_start, PREFIX_NORMAL);
+    wait_lane_idle();
+    if (expected_underruns != 1 || symbols_played != 4) begin
+      fail($sformatf("%0d underruns and %0d symbols, expected 1 and 4", expected_underruns, symbols_played));
+    end
+  endtask
+
+  // reset in mid-load, in mid-processing and in mid-playout
+  task automatic test_reset();
+    int index;
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 200000;
+
+    send_symbol(index, define_symbol(index, 0, 6), cycle + 1, 0, 600);
+    slice_reset();
+    send_symbol(index, define_symbol(index, 1, 6), cycle + 1);
+    wait_cycles(9000);
+    slice_reset();
+    send_symbol(index, define_symbol(index, 2, 6), cycle + 1);
+    wait_ready();
+    send_symbol(index, define_symbol(index, 3, 6), cycle + 1);
+    start_at(cycle + 80, PREFIX_NORMAL);
+    wait_cycles(15000);
+    slice_reset();
+
+    // the twiddle table survives the reset
+    send_symbol(index, define_symbol(index, 3, 7), cycle + 1);
+    wait_ready();
+    start_at(cycle + 80, PREFIX_LONG);
+    wait_lane_idle();
+    if (symbols_played != 2) begin
+      fail($sformatf("%0d symbols played, expected 2", symbols_played));
+    end
+  endtask
+
+  function automatic void bench_init();
+    model_reset(0);
+    armed = 1'b0;
+    reset_low_edges = 0;
+    ready_steady = 0;
+    release_edges = 0;
+    last_ready = 1'b0;
+    lane_starts = 0;
+    expected_underruns = 0;
+    expected_framing = 0;
+    underrun_pulses = 0;
+    framing_pulses = 0;
+    allow_underrun = 1'b1;
+    mismatches = 0;
+    symbols_played = 0;
+    symbol_time = 0;
+    symbol_time_max = 0;
+    pulse_wait = 0;
+    sender_symbol = 0;
+  endfunction
+
+  initial begin
+    string names [$];
+    // a value written before the first delay of an initial block reads stale in Verilator once another
+    // process changes it, so the bench state is set after one
+    #0.1;
+    bench_init();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload": test_workload();
+      "clip": begin
+        names = '{"clip_none", "clip_heavy", "clip_zero"};
+        test_cases(names, 3, 1);
+      end
+      "band": begin
+        names = '{"band_empty", "band_full", "band_dc"};
+        test_cases(names, 3, 1);
+      end
+      "full_scale": begin
+        names = '{"full_scale"};
+        test_cases(names, 5, 2);
+      end
+      "twiddle_write": test_twiddle_write();
+      "framing": test_framing();
+      "underrun": test_underrun();
+      "reset": test_reset();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_cycles(1);
+    check_counts();
+    end_run();
+  end
+
+endmodule
