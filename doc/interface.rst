@@ -352,7 +352,7 @@ mode both run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 Resets
 ------
 
-``rst_n`` must be low for at least 8 ``clk`` cycles and ``presetn`` for at
+``rst_n`` must be low for at least 32 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles. Either can be asserted at any time, alone or with the
 other. A core reset keeps the twiddle table, but returns every register to its
 reset value, so after it software writes the configuration, START_DELAY[0] to
