@@ -1,0 +1,189 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+BUILD := build/flow
+SIGNOFF_OUT := $(BUILD)/signoff
+VARIANT ?= full
+
+# slice
+SLICE_OUT ?= $(BUILD)/cfr_slice
+SLICE_VARS ?= flow/cfr_slice.vars.tcl
+SLICE_RTL ?= $(shell python3 scripts/design_files.py --print designs/cfr_slice.json)
+SLICE_ENV = FLOW_LEVEL=cfr_slice FLOW_RESULTS=$(SLICE_OUT) FLOW_VARS=$(SLICE_VARS) \
+  FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/cfr_slice.func.sdc
+SLICE_STAGES := 1_floorplan:2_1_floorplan 2_scan:2_2_scan 3_pdn:2_3_pdn 4_place:3_place 5_cts:4_cts 6_route:6_final
+
+# top
+TOP_OUT ?= $(BUILD)/ofdm_cfr
+TOP_LAYOUT ?= $(BUILD)/ofdm_cfr-$(VARIANT)
+TOP_VARS ?= flow/ofdm_cfr.vars.tcl
+TOP_RTL ?= $(shell python3 scripts/design_files.py --print design.json)
+# outline as die width, full height and north strip, derived from the placed slice (209.92 x 169.56 um):
+# 4 x 209.92 + 3 x 12 + 2 x 10 wide, 2 x 169.56 + 40 + 2 x 5 high, 5% of it given up in the reduced outline.
+# Empty takes the plan's 896 x 360 um, which fits a slice of at most 155 um.
+TOP_OUTLINE ?= 896 389.12 19.46
+TOP_ENV = FLOW_LEVEL=ofdm_cfr FLOW_RESULTS=$(TOP_LAYOUT) FLOW_VARS=$(TOP_VARS) FLOW_VARIANT=$(VARIANT) \
+  FLOW_OUTLINE="$(TOP_OUTLINE)" \
+  FLOW_NETLIST=$(TOP_OUT)/1_synth.v \
+  FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/ofdm_cfr.func.sdc \
+  FLOW_BLOCK_VIEWS="$(SLICE_OUT)/views/cfr_slice.lef $(SLICE_OUT)/views/cfr_slice_SS.lib"
+
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice image-slice equiv-slice early-slice check-slice \
+  views-slice synth-top floorplan-top place-top image-top early-top check-top \
+  design-files vt-mix design bench bench-slice bench-top check-demo ci clean
+
+all: place-slice
+
+# synthesis of the slice
+$(SLICE_OUT)/1_synth.v: $(SLICE_RTL) constraints/cfr_slice.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(SLICE_OUT)/logs
+	$(SYNTH_ENV) SYNTH_BLACKBOXES= SYNTH_EXTRA_LIBS= \
+	  $(SYNTH) $(SYNTH_SCRIPT) cfr_slice $(SLICE_OUT) constraints/cfr_slice.func.sdc $(SLICE_RTL) \
+	  > $(SLICE_OUT)/logs/1_synth.log 2>&1
+	python3 scripts/vt_mix.py $@ | tee $(SLICE_OUT)/logs/vt_mix.log
+
+synth-slice: $(SLICE_OUT)/1_synth.v
+
+# layout of the slice, one checkpoint a stage
+$(SLICE_OUT)/2_1_floorplan.odb: $(SLICE_OUT)/1_synth.v flow/cfr_slice/1_floorplan.tcl flow/common.tcl $(SLICE_VARS)
+$(SLICE_OUT)/2_2_scan.odb: $(SLICE_OUT)/2_1_floorplan.odb flow/cfr_slice/2_scan.tcl flow/scan_swap.tcl
+$(SLICE_OUT)/2_3_pdn.odb: $(SLICE_OUT)/2_2_scan.odb flow/cfr_slice/3_pdn.tcl
+$(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/2_3_pdn.odb flow/cfr_slice/4_place.tcl flow/scan_stitch.tcl constraints/cfr_slice.func.sdc
+$(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb flow/cfr_slice/5_cts.tcl
+$(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/4_cts.odb flow/cfr_slice/6_route.tcl
+
+$(foreach stage,$(SLICE_STAGES),$(eval $(SLICE_OUT)/$(word 2,$(subst :, ,$(stage))).odb: \
+  ; $$(SLICE_ENV) $$(PNR) flow/cfr_slice/$(word 1,$(subst :, ,$(stage))).tcl > $(SLICE_OUT)/logs/$(word 1,$(subst :, ,$(stage))).log 2>&1 \
+  || (tail -20 $(SLICE_OUT)/logs/$(word 1,$(subst :, ,$(stage))).log; exit 1)))
+
+floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
+place-slice: $(SLICE_OUT)/3_place.odb
+cts-slice: $(SLICE_OUT)/4_cts.odb
+route-slice: $(SLICE_OUT)/6_final.odb
+
+# block views of the placed slice, one session a corner
+SLICE_VIEW_STAGE ?= 3_place
+$(SLICE_OUT)/views/cfr_slice_SS.lib: $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb flow/cfr_slice/views.tcl
+	for corner in SS TT FF; do \
+	  $(SLICE_ENV) FLOW_CORNER=$$corner FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) $(PNR) flow/cfr_slice/views.tcl \
+	    > $(SLICE_OUT)/logs/views_$$corner.log 2>&1 || (tail -20 $(SLICE_OUT)/logs/views_$$corner.log; exit 1); \
+	done
+
+views-slice: $(SLICE_OUT)/views/cfr_slice_SS.lib
+
+# stream of the routed slice; the SRAMs ship no layout and stay black boxes
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_STREAMS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+SLICE_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$(SLICE_OUT)/6_final.def -rd out=$@ -rd lefs="$(SLICE_LEFS)" \
+	  -rd gds="$(CELL_STREAMS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt > $(SLICE_OUT)/logs/gds.log 2>&1
+
+gds-slice: $(SLICE_OUT)/6_final.gds
+
+IMAGE_STAGE ?= 3_place
+image-slice: $(SLICE_OUT)/$(IMAGE_STAGE).odb
+	IMAGE_DEF=$(SLICE_OUT)/$(IMAGE_STAGE).def IMAGE_PNG=$(SLICE_OUT)/$(IMAGE_STAGE).png \
+	IMAGE_LEFS="$(SLICE_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(SLICE_OUT)/logs/image.log 2>&1
+
+equiv-slice: $(SLICE_OUT)/3_place.odb
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_CLOCKS=clk \
+	  $(EQUIV) cfr_slice $(SLICE_OUT)/3_place.v $(SLICE_OUT)/stages $(SLICE_OUT)/equiv $(SLICE_RTL) \
+	  > $(SLICE_OUT)/logs/equiv.log 2>&1 || (tail -20 $(SLICE_OUT)/logs/equiv.log; exit 1)
+	tail -3 $(SLICE_OUT)/logs/equiv.log
+
+early-slice: $(SLICE_OUT)/3_place.odb
+	signoff run signoff/cfr_slice.toml --early $(SLICE_OUT)/3_place.def --out $(SIGNOFF_OUT)/cfr_slice.early
+
+check-slice: $(SLICE_OUT)/3_place.odb
+	python3 scripts/check_floorplan.py cfr_slice $(SLICE_OUT)/3_place.def --vars $(SLICE_VARS)
+
+# synthesis of the top, with the slice as a black box timed by its view
+$(TOP_OUT)/1_synth.v: $(TOP_RTL) constraints/ofdm_cfr.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(wildcard $(SLICE_OUT)/views/cfr_slice_SS.lib)
+	mkdir -p $(TOP_OUT)/logs
+	$(SYNTH_ENV) SYNTH_BLACKBOXES=cfr_slice SYNTH_EXTRA_LIBS="$(wildcard $(SLICE_OUT)/views/cfr_slice_SS.lib)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) ofdm_cfr $(TOP_OUT) constraints/ofdm_cfr.func.sdc $(TOP_RTL) \
+	  > $(TOP_OUT)/logs/1_synth.log 2>&1
+	python3 scripts/vt_mix.py $@ | tee $(TOP_OUT)/logs/vt_mix.log
+
+synth-top: $(TOP_OUT)/1_synth.v
+
+# layout of the top in the outline of VARIANT
+TOP_STAGES := 1_floorplan:2_1_floorplan 2_scan:2_2_scan 3_pdn:2_3_pdn 4_place:3_place
+$(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_OUT)/1_synth.v $(SLICE_OUT)/views/cfr_slice_SS.lib flow/ofdm_cfr/1_floorplan.tcl flow/common.tcl $(TOP_VARS)
+$(TOP_LAYOUT)/2_2_scan.odb: $(TOP_LAYOUT)/2_1_floorplan.odb flow/ofdm_cfr/2_scan.tcl flow/scan_swap.tcl
+$(TOP_LAYOUT)/2_3_pdn.odb: $(TOP_LAYOUT)/2_2_scan.odb flow/ofdm_cfr/3_pdn.tcl
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_3_pdn.odb flow/ofdm_cfr/4_place.tcl flow/scan_stitch.tcl constraints/ofdm_cfr.func.sdc
+
+$(foreach stage,$(TOP_STAGES),$(eval $(TOP_LAYOUT)/$(word 2,$(subst :, ,$(stage))).odb: \
+  ; mkdir -p $(TOP_LAYOUT)/logs && $$(TOP_ENV) $$(PNR) flow/ofdm_cfr/$(word 1,$(subst :, ,$(stage))).tcl > $(TOP_LAYOUT)/logs/$(word 1,$(subst :, ,$(stage))).log 2>&1 \
+  || (tail -20 $(TOP_LAYOUT)/logs/$(word 1,$(subst :, ,$(stage))).log; exit 1)))
+
+floorplan-top: $(TOP_LAYOUT)/2_1_floorplan.odb
+place-top: $(TOP_LAYOUT)/3_place.odb
+
+image-top: $(TOP_LAYOUT)/3_place.odb
+	IMAGE_DEF=$(TOP_LAYOUT)/3_place.def IMAGE_PNG=$(TOP_LAYOUT)/3_place.png \
+	IMAGE_LEFS="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_OUT)/views/cfr_slice.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP_LAYOUT)/logs/image.log 2>&1
+
+check-top: $(TOP_LAYOUT)/3_place.odb
+	python3 scripts/check_floorplan.py ofdm_cfr $(TOP_LAYOUT)/3_place.def --vars $(TOP_VARS) --variant $(VARIANT) \
+	  --lef $(SLICE_OUT)/views/cfr_slice.lef $(if $(TOP_OUTLINE),--outline "$(TOP_OUTLINE)") \
+	  $(if $(filter reduced,$(VARIANT)),--compare $(BUILD)/ofdm_cfr-full/3_place.def)
+
+early-top: $(TOP_LAYOUT)/3_place.odb
+	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) --early $(TOP_LAYOUT)/3_place.def \
+	  --out $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT).early
+
+# the floorplan check must fail on a layout whose first buffer macro is turned round
+check-demo: $(SLICE_OUT)/3_place.odb
+	sed '0,/fakeram_256x128 + \(PLACED\|FIXED\) \(.*\) FN ;/s//fakeram_256x128 + \1 \2 N ;/' $(SLICE_OUT)/3_place.def \
+	  > $(SLICE_OUT)/turned_macro.def
+	if python3 scripts/check_floorplan.py cfr_slice $(SLICE_OUT)/turned_macro.def --vars $(SLICE_VARS) \
+	  > $(SLICE_OUT)/logs/check_demo.log; then echo "the floorplan check passed a turned macro"; exit 1; fi
+	grep "FAIL  buffer macro orientation" $(SLICE_OUT)/logs/check_demo.log
+
+# checks of the project's own
+design-files:
+	python3 scripts/design_files.py
+
+vt-mix: $(SLICE_OUT)/1_synth.v
+	python3 scripts/vt_mix.py $<
+
+# sign-off checks on the sources
+design:
+	signoff run signoff/cfr_slice.toml --only lock,design --out $(SIGNOFF_OUT)/cfr_slice.design
+	signoff run signoff/ofdm_cfr.toml --only lock,design --out $(SIGNOFF_OUT)/ofdm_cfr.design
+
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/cfr_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cfr_slice.bench
+
+bench-top:
+	signoff run signoff/ofdm_cfr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ofdm_cfr.bench
+
+# continuous integration
+# every step runs, and the last line counts them
+CI_STEPS := design-files bench-slice bench-top place-slice check-slice check-demo equiv-slice early-slice \
+  views-slice synth-top place-top check-top early-top
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/cfr_slice $(BUILD)/ofdm_cfr $(BUILD)/ofdm_cfr-* $(SIGNOFF_OUT)

@@ -1,0 +1,138 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(FLOW_LEVEL)
+set results $::env(FLOW_RESULTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(FLOW_VARS)
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $results
+
+# libraries
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set block_views [split [string trim [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : ""}]]]
+foreach vt {RVT LVT SLVT} {
+  foreach group {SIMPLE AO OA INVBUF} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+  }
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+foreach view [lsearch -all -inline -glob $block_views *.lib] {
+  read_liberty $view
+}
+
+# design: the netlist for the first stage, else the checkpoint before
+proc load_design {from} {
+  global platform results level block_views
+  if {[string match *.v $from]} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/lef/fakeram7_256x32.lef
+    foreach view [lsearch -all -inline -glob $block_views *.lef] {
+      read_lef $view
+    }
+    read_verilog [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$results/$from"}]
+    link_design $level
+  } else {
+    read_db $results/$from.odb
+  }
+}
+
+# constraints
+# a query in the SDC that finds nothing stops the stage, so that no constraint is lost unseen
+foreach query {get_ports get_clocks get_cells get_nets get_lib_cells} {
+  rename $query flow_$query
+  proc $query {args} [format {
+    set found [flow_%1$s {*}$args]
+    if {![llength $found] && [lsearch -exact $args -quiet] < 0} {
+      error "%1$s $args matches nothing"
+    }
+    return $found
+  } $query]
+}
+
+# the timer applies the set_max_delay of an asynchronous input only from an arrival, so the flow gives
+# each one a zero delay on the clock of its synchronizer. The SDC leaves them without one.
+proc read_constraints {} {
+  global async_inputs
+  read_sdc $::env(FLOW_SDC)
+  foreach {port clock} $async_inputs {
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# supply check
+proc check_supplies {} {
+  set open_supplies 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  if {$open_supplies} {
+    error "$open_supplies supply pins are not connected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+# macro legality
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$macro getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro [$macro getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set next [$other getBBox]
+      if {$other ne $macro && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+        error "macros [$macro getName] and [$other getName] overlap"
+      }
+    }
+  }
+}
+
+# constraint gaps
+# Endpoints that only scan data reaches (scan_only_pins) are timed by the shift mode alone and pass.
+proc check_constraints {} {
+  global scan_only_pins
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay }
+  puts $report
+  set gaps 0
+  set kind ""
+  foreach line [split $report \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} {
+      continue
+    }
+    set name [string trim [string map {\\ {}} $line]]
+    if {$name eq ""} {
+      continue
+    }
+    if {[string match *unconstrained* $kind] && [llength [lmap pattern $scan_only_pins {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    incr gaps
+  }
+  if {$gaps} {
+    error "check_setup found $gaps gaps in the constraints"
+  }
+}

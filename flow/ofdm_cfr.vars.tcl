@@ -1,0 +1,56 @@
+# outlines
+# the reduced outline gives up a strip along the north edge, and only the spine and the north row move.
+set die_width 896.0
+set die_height 360.0
+set north_strip 18.0
+set core_margin 1.08
+
+# slices
+set slice_master cfr_slice
+set slice_instances {
+  south {*g_slice?0?.u_slice *g_slice?1?.u_slice *g_slice?2?.u_slice *g_slice?3?.u_slice}
+  north {*g_slice?4?.u_slice *g_slice?5?.u_slice *g_slice?6?.u_slice *g_slice?7?.u_slice}
+}
+set slice_channel 12.0
+set spine 40.0
+set south_margin 5.0
+set slice_halo 1.0
+
+# pins
+set west_pins {pc_valid pc_first pc_data pc_antenna pc_ready sym_strobe apb_* pclk presetn rst_n scan_*}
+set east_pins {uc_valid uc_data}
+set south_pins {fab_in_* clk}
+set north_pins {fab_out_*}
+set side_pin_reach 60.0
+set side_pin_layer M4
+set fabric_pin_layer M7
+set clock_pin_layer M5
+set pin_layers {M4 M5 M7}
+
+# rows and taps
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+set rail_width 0.018
+
+# asynchronous inputs and the clocks of their synchronizers
+set async_inputs {rst_n clk presetn pclk}
+
+# routing
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
+
+# placement
+set place_density 0.60
+
+# scan
+# chains 0 to 15 run through the slices, 16 and 17 hold the top's clk and pclk flops
+set scan_chain_clocks {clk 1 pclk 1}
+set scan_first_chain 16
+set scan_strip 10.0
+set scan_only_pins {*/SI *scan_in?*?}
+set scan_fold 1
+set scan_excluded {*_sync*}

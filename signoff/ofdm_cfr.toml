@@ -1,0 +1,98 @@
+include = "signoff/ofdm_cfr.limits.toml"
+name = "ofdm_cfr-$variant"
+design = "design.json"
+patience = 3
+
+[vars]
+variant = "full"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofdm_cfr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofdm_cfr.shift.sdc"]
+
+# functional ports keep their functional budgets in shift mode
+[[timing.port]]
+name = "pc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "sym_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "uc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "cfr_slice"
+lef = "build/flow/cfr_slice/views/cfr_slice.lef"
+gds = "build/flow/cfr_slice/6_final.gds"
+lib = { slow = "build/flow/cfr_slice/views/cfr_slice_SS.lib", typical = "build/flow/cfr_slice/views/cfr_slice_TT.lib", fast = "build/flow/cfr_slice/views/cfr_slice_FF.lib" }
+report = "build/flow/signoff-cfr_slice/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[sim]
+models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# resets in the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, each released through two plain flip-flops in its own clock"
+
+# resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode drives the reset nets from the pins, past the synchronizers"
+
+# register access between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_target.acknowledge", "u_reset_pipeline.register_file_reset_n"]
+reason = "the four-phase request and acknowledge of the register access, and the register file's reset seen from the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_word", "u_apb_bridge.request_write", "u_apb_bridge.request_data", "u_apb_target.response_data", "u_apb_target.response_error"]
+reason = "held from the request until the acknowledge falls, and read only behind the synchronized handshake"
+
+[files]
+synth = "build/flow/ofdm_cfr/1_synth.v"
+def = "build/flow/ofdm_cfr-$variant/6_final.def"
+gds = "build/flow/ofdm_cfr-$variant/6_final.gds"
