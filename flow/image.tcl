@@ -8,4 +8,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.2 {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution {*}$hidden -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
