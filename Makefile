@@ -34,7 +34,7 @@ TOP_ENV = FLOW_LEVEL=ofdm_cfr FLOW_RESULTS=$(TOP_LAYOUT) FLOW_VARS=$(TOP_VARS) F
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice image-slice equiv-slice early-slice check-slice \
   views-slice synth-top floorplan-top place-top image-top early-top check-top \
-  design-files vt-mix design bench bench-slice bench-top check-demo ci clean
+  design-files model check-model vt-mix design bench bench-slice bench-top check-demo ci clean
 
 all: place-slice
 
@@ -151,6 +151,13 @@ check-demo: $(SLICE_OUT)/3_place.odb
 	  > $(SLICE_OUT)/logs/check_demo.log; then echo "the floorplan check passed a turned macro"; exit 1; fi
 	grep "FAIL  buffer macro orientation" $(SLICE_OUT)/logs/check_demo.log
 
+# reference model and its cases
+model:
+	python3 model/gen_cases.py
+
+check-model:
+	python3 model/check_model.py
+
 # checks of the project's own
 design-files:
 	python3 scripts/design_files.py
@@ -173,7 +180,7 @@ bench-top:
 
 # continuous integration
 # every step runs, and the last line counts them
-CI_STEPS := design-files bench-slice bench-top place-slice check-slice check-demo equiv-slice early-slice \
+CI_STEPS := design-files check-model bench-slice bench-top place-slice check-slice check-demo equiv-slice early-slice \
   views-slice synth-top place-top check-top early-top
 
 ci:
