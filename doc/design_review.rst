@@ -136,11 +136,14 @@ upheld, and the plan took the fix below.
      - serious
      - The distributor counts beats from ``pc_first``, closes ``pc_ready[a]``
        after beat 1,024 and reopens it only on the slice's ready.
-     - workload, random_gaps, framing
+     - every run of the block's testbench checks that ``pc_ready[a]`` is low
+       in the cycle after a symbol's last beat; workload, random_gaps, framing
    * - S4
      - An asynchronous reset assertion reaching logic with synchronous reset
        can corrupt a live register.
      - serious
      - Both edges of each reset pass through two plain flip-flops in their
        own clock.
-     - core_reset, apb_reset, both_resets
+     - the sign-off's crossing check, which holds each raw reset to
+       synchronizer chains (not yet run on a layout); core_reset, apb_reset
+       and both_resets show the behaviour in simulation only
