@@ -173,10 +173,10 @@ design:
 bench: bench-slice bench-top
 
 bench-slice:
-	signoff run signoff/cfr_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cfr_slice.bench
+	signoff run signoff/cfr_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cfr_slice.bench
 
 bench-top:
-	signoff run signoff/ofdm_cfr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ofdm_cfr.bench
+	signoff run signoff/ofdm_cfr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ofdm_cfr.bench
 
 # continuous integration
 # every step runs, and the last line counts them
