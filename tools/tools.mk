@@ -15,6 +15,7 @@ PNR := laypnr -exit
 
 # simulation
 SIM := poppy sim
+SIM_OPTIONS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # equivalence of a placed netlist with the RTL
 EQUIV := bash tools/equiv.sh
