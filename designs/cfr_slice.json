@@ -49,7 +49,15 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=clip",
+      "+test=band",
+      "+test=full_scale",
+      "+test=twiddle_write",
+      "+test=framing",
+      "+test=underrun",
+      "+test=reset",
+      "+test=buffer_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,6 +62,9 @@ def case_list(width):
              data="tones"),
         Case("full_scale", 9, 2, 8, workload_config(clip_level=20000, out_shift=-8),
              data="full_scale", first_symbol_number=0),
+        Case("low_level", 12, 1, 4, workload_config(clip_level=3000, out_shift=4), data="low_level"),
+        Case("shift_max", 13, 1, 2, workload_config(out_shift=31)),
+        Case("shift_min", 14, 1, 2, workload_config(out_shift=-32), data="low_level"),
         Case("width_16", 10, 1, 8, workload_config(), width=16),
         Case("width_20", 11, 1, 8, workload_config(), width=20),
     ]
@@ -112,10 +115,23 @@ def full_scale_symbol(rng, symbol, antenna):
     return bins
 
 
+# peaks with a bit length of 1 to 4, which only the load's block statistics see
+LOW_PEAKS = [1, 3, 7, 15]
+
+
+def low_level_symbol(rng, symbol, antenna):
+    peak = LOW_PEAKS[antenna]
+    bins = np.zeros((model.POINTS, 2), dtype=np.int64)
+    bins[OCCUPIED] = rng.integers(-peak, peak + 1, size=(OCCUPIED.size, 2))
+    bins[OCCUPIED[antenna]] = (peak, -peak)
+    return bins
+
+
 GENERATORS = {
     "modulated": modulated_symbol,
     "tones": tone_symbol,
     "full_scale": full_scale_symbol,
+    "low_level": low_level_symbol,
 }
 
 
@@ -166,6 +182,16 @@ def write_dumps(folder, result):
     (folder / "exponents.txt").write_text("".join(lines))
 
 
+def finite_mean(values):
+    values = np.asarray(values)
+    return float(values[np.isfinite(values)].mean()) if np.isfinite(values).any() else float("nan")
+
+
+def finite_max(values):
+    values = np.asarray(values)
+    return float(values[np.isfinite(values)].max()) if np.isfinite(values).any() else float("nan")
+
+
 def papr_db(samples):
     power = samples[:, 0].astype(np.float64) ** 2 + samples[:, 1].astype(np.float64) ** 2
     if power.max() == 0:
@@ -213,8 +239,8 @@ def generate_case(case, width, table, dumps):
     config = case.config
     print(f"{case.name}: S={case.symbols} K={case.antennas} W={width} "
           f"clip={config.clip_level} band={config.band_start}+{config.band_width} "
-          f"shift={config.out_shift} PAPR {np.nanmean(before):.2f} -> {np.nanmean(after):.2f} dB "
-          f"(worst {np.nanmax(before):.2f} -> {np.nanmax(after):.2f}) "
+          f"shift={config.out_shift} PAPR {finite_mean(before):.2f} -> {finite_mean(after):.2f} dB "
+          f"(worst {finite_max(before):.2f} -> {finite_max(after):.2f}) "
           f"peak={peak} saturated={saturated}/{subtract_saturated} size={size / 1e6:.3f} MB")
     return size
 

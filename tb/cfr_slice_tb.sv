@@ -19,6 +19,11 @@ module cfr_slice_tb;
   localparam int PREFIX_NORMAL = 144;
   localparam int PREFIX_LONG = 176;
 
+  // fixed schedule from the last beat at the pins: pass 6 takes a signal buffer, in_ready rises after pass 30
+  localparam int BUFFER_TAKE_CYCLES = 5187;
+  localparam int COMPLETION_CYCLES = 31141;
+  localparam int BUFFER_GUARD = 40;
+
   `include "tb/cfr_tb_vectors.svh"
 
   logic clk = 1'b0;
@@ -120,6 +125,9 @@ module cfr_slice_tb;
   int entry_first [QUEUE_DEPTH];
   int entry_beats [QUEUE_DEPTH];
   int entry_done [QUEUE_DEPTH];
+  int entry_last [QUEUE_DEPTH];
+  bit entry_free_early [QUEUE_DEPTH];
+  bit entry_free_late [QUEUE_DEPTH];
   int queue_head;
   int queue_count;
   int process_slot;
@@ -170,6 +178,7 @@ module cfr_slice_tb;
   endfunction
 
   function automatic void ready_rise(int now);
+    int completion;
     if (process_slot < 0 || entry_beats[process_slot] < 1024) begin
       return;
     end
@@ -177,6 +186,17 @@ module cfr_slice_tb;
     symbol_time = now - entry_first[process_slot];
     if (symbol_time > symbol_time_max) begin
       symbol_time_max = symbol_time;
+    end
+
+    // a symbol waits before pass 6 exactly when both signal buffers are held
+    completion = now - entry_last[process_slot];
+    if (entry_free_early[process_slot] && completion != COMPLETION_CYCLES) begin
+      fail($sformatf("symbol %0d completed %0d cycles after its last beat with a signal buffer free, expected %0d",
+                     entry_symbol[process_slot], completion, COMPLETION_CYCLES));
+    end
+    if (!entry_free_late[process_slot] && completion <= COMPLETION_CYCLES) begin
+      fail($sformatf("symbol %0d completed %0d cycles after its last beat although both signal buffers were held",
+                     entry_symbol[process_slot], completion));
     end
     if (late_start >= 0 && now - late_start < JUDGE_WINDOW) begin
       fail($sformatf("completion %0d cycles after a start, too close to judge", now - late_start));
@@ -209,10 +229,15 @@ module cfr_slice_tb;
       entry_first[slot] = now;
       entry_beats[slot] = 1;
       entry_done[slot] = -1;
+      entry_free_early[slot] = 1'b0;
+      entry_free_late[slot] = 1'b1;
       process_slot = slot;
       late_start = -1;
     end else if (slot >= 0) begin
       entry_beats[slot]++;
+      if (entry_beats[slot] == 1024) begin
+        entry_last[slot] = now;
+      end
     end
   endfunction
 
@@ -250,6 +275,31 @@ module cfr_slice_tb;
       end
     end else begin
       lane_playing = 1'b0;
+    end
+  endfunction
+
+  function automatic int buffers_held();
+    int held;
+    held = lane_playing && lane_symbol >= 0 ? 1 : 0;
+    for (int position = 0; position < queue_count; position++) begin
+      if (entry_done[queue_slot(position)] >= 0) begin
+        held++;
+      end
+    end
+    return held;
+  endfunction
+
+  function automatic void sample_buffers(int now);
+    int take;
+    if (process_slot < 0 || entry_beats[process_slot] < 1024) begin
+      return;
+    end
+    take = entry_last[process_slot] + BUFFER_TAKE_CYCLES;
+    if (now == take - BUFFER_GUARD) begin
+      entry_free_early[process_slot] = buffers_held() < 2;
+    end
+    if (now == take + BUFFER_GUARD) begin
+      entry_free_late[process_slot] = buffers_held() < 2;
     end
   endfunction
 
@@ -348,6 +398,7 @@ module cfr_slice_tb;
         end
         check_lane(now);
         lane_step(now);
+        sample_buffers(now);
         if (now >= compare_from) begin
           check_pulses();
         end
@@ -581,7 +632,8 @@ module cfr_slice_tb;
     end
   endtask
 
-  task automatic test_cases(input string names [$], input int antenna_step, input int most);
+  // cases in names give one antenna a symbol, those in every_antenna the first symbol of each antenna
+  task automatic test_cases(input string names [$], input int antenna_step, input int most, input string every_antenna [$]);
     int index;
     int cases [$];
     int symbols [$];
@@ -593,12 +645,52 @@ module cfr_slice_tb;
         symbols.push_back(define_symbol(index, s, (antenna_step * (i + s) + 1) % case_antennas(index)));
       end
     end
+    foreach (every_antenna[i]) begin
+      load_case(every_antenna[i], index);
+      for (int a = 0; a < case_antennas(index); a++) begin
+        cases.push_back(index);
+        symbols.push_back(define_symbol(index, 0, a));
+      end
+    end
     if (error_count > 0) begin
       return;
     end
     run_symbols(cases, symbols, -1);
     if (symbols_played != symbols.size()) begin
       fail($sformatf("%0d symbols played, expected %0d", symbols_played, symbols.size()));
+    end
+  endtask
+
+  // the second buffer fills while the first plays, and the first is taken again once its playout has ended,
+  // so the older symbol waits in the other buffer
+  task automatic test_buffer_order();
+    int index;
+    int slot_start;
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 200000;
+
+    send_symbol(index, define_symbol(index, 0, 1), cycle + 1);
+    wait_ready();
+    slot_start = cycle + 100;
+    start_at(slot_start, PREFIX_NORMAL);
+    send_symbol(index, define_symbol(index, 1, 1), cycle + 1);
+    wait_ready();
+    send_symbol(index, define_symbol(index, 2, 1), cycle + 1);
+    wait_ready();
+    if (lane_playing) begin
+      fail("the first playout had not ended before the third symbol completed");
+    end
+
+    // late strobes: each playout ends before the next start
+    slot_start = cycle + 300;
+    start_at(slot_start, PREFIX_LONG);
+    start_at(slot_start + LONG_SLOT_CYCLES + 500, PREFIX_NORMAL);
+    wait_lane_idle();
+    if (symbols_played != 3) begin
+      fail($sformatf("%0d symbols played, expected 3", symbols_played));
     end
   endtask
 
@@ -773,19 +865,20 @@ module cfr_slice_tb;
       "workload": test_workload();
       "clip": begin
         names = '{"clip_none", "clip_heavy", "clip_zero"};
-        test_cases(names, 3, 1);
+        test_cases(names, 3, 1, '{});
       end
       "band": begin
         names = '{"band_empty", "band_full", "band_dc"};
-        test_cases(names, 3, 1);
+        test_cases(names, 3, 1, '{"shift_max", "shift_min"});
       end
       "full_scale": begin
         names = '{"full_scale"};
-        test_cases(names, 5, 2);
+        test_cases(names, 5, 2, '{"low_level"});
       end
       "twiddle_write": test_twiddle_write();
       "framing": test_framing();
       "underrun": test_underrun();
+      "buffer_order": test_buffer_order();
       "reset": test_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase

@@ -26,6 +26,10 @@ module ofdm_cfr_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int APB_ACCESS_CYCLES = 10;
 
+  // the pclk side sees the core reset 5 clk cycles after the pin, through its own two-stage synchronizer, so a
+  // completion already under way can still show for 4 pclk periods after the pin falls
+  localparam real CORE_RESET_PREADY_NS = 40.0;
+
   // completion and start closer than this cannot be judged from the pins
   localparam int JUDGE_WINDOW = 24;
 
@@ -148,11 +152,14 @@ module ofdm_cfr_tb;
     end
   end
 
-  // pclk is 10 ns with a phase that never meets a clk edge
+  // pclk is 10 ns with a phase that never meets a clk edge, and pclk_shift moves that phase once
+  realtime pclk_shift = 0.0;
+
   initial begin
     #0.37;
     forever begin
-      #5.0;
+      #(5.0 + pclk_shift);
+      pclk_shift = 0.0;
       pclk_cycle++;
       pclk_edge_time = $realtime;
       pclk = 1'b1;
@@ -635,7 +642,7 @@ module ofdm_cfr_tb;
       if (apb_reset_edges > 2) begin
         fail("apb_pready during presetn");
       end
-      if (!rst_n && $realtime - core_reset_time > 30.0 * clk_period) begin
+      if (!rst_n && $realtime - core_reset_time > CORE_RESET_PREADY_NS) begin
         fail("APB access completed during the core reset");
       end
     end
@@ -925,7 +932,7 @@ module ofdm_cfr_tb;
     $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
   endtask
 
-  // random gaps, random antenna order and random start delays
+  // random gaps, random antenna order, random start delays, a restart of every burst and an underrun of every lane
   task automatic test_random_gaps();
     int index;
     int order [8];
@@ -946,9 +953,11 @@ module ofdm_cfr_tb;
       order[a] = order[other];
       order[other] = swap;
     end
-    watchdog_cycles = cycle + 130000;
+    watchdog_cycles = cycle + 150000;
 
+    // each burst is restarted by a first beat in the place of its last
     for (int a = 0; a < 8; a++) begin
+      send_burst(order[a], define_symbol(index, (a + 1) % case_symbols(index), order[a]), cycle + $urandom_range(40), 0, 1023);
       send_burst(order[a], define_symbol(index, a % case_symbols(index), order[a]), cycle + $urandom_range(40), 30);
     end
     wait_ready(8'hff);
@@ -956,6 +965,40 @@ module ofdm_cfr_tb;
     strobe_at(cycle + 1);
     wait_lanes_idle();
     check_counters();
+
+    // every lane has played, so the next strobe underruns all eight, and the counters are read after the last start
+    strobe_at(cycle + 1);
+    wait_cycles(4100);
+    for (int a = 0; a < 8; a++) begin
+      if (expected_underruns[a] != 1) begin
+        fail($sformatf("lane %0d: the second strobe gave %0d underruns in the model, expected 1", a, expected_underruns[a]));
+      end
+    end
+    check_counters();
+  endtask
+
+  // table words rewritten while a core reset meets the access, in each clk cycle around its acknowledge and at
+  // eight phases of pclk over one period, for the symbols that follow to check
+  task automatic twiddle_writes_across_reset();
+    int word;
+    word = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int offset = 24; offset < 40; offset++) begin
+        apb_write(ADDRESS_TWIDDLE + 12'(4 * word), ~twiddle_memory[word]);
+        apb_align();
+        fork
+          apb_write(ADDRESS_TWIDDLE + 12'(4 * word), twiddle_memory[word]);
+          begin
+            wait_cycles(offset);
+            rst_n = 1'b0;
+            wait_cycles(CORE_RESET_CYCLES);
+            rst_n = 1'b1;
+          end
+        join
+        word++;
+      end
+      pclk_shift = 1.25;
+    end
   endtask
 
   // core reset alone in mid-burst and mid-playout
@@ -970,7 +1013,13 @@ module ofdm_cfr_tb;
     if (error_count > 0) begin
       return;
     end
-    watchdog_cycles = cycle + 160000;
+    watchdog_cycles = cycle + 200000;
+    twiddle_writes_across_reset();
+
+    // the resets cleared the registers
+    configure_case(index);
+    set_delays(FIRST_LANE_DELAY, 1024);
+    apb_write(ADDRESS_SYMBOL_NUMBER, case_word(index, 8));
     symbol_b = define_symbol(index, 1, 0);
 
     first = cycle + 10;
@@ -1221,12 +1270,17 @@ module ofdm_cfr_tb;
         rst_n = 1'b0;
         wait_cycles(200);
         rst_n = 1'b1;
+
+        // the last resets reach the logic from the pins, past the synchronizers
         wait_cycles(300);
+        scan_mode = 1'b1;
         presetn = 1'b0;
         rst_n = 1'b0;
         wait_cycles(60);
         presetn = 1'b1;
         rst_n = 1'b1;
+        wait_cycles(20);
+        scan_mode = 1'b0;
       end
     join
     wait_cycles(8);
@@ -1246,10 +1300,16 @@ module ofdm_cfr_tb;
     end
     watchdog_cycles = cycle + 100000;
     send_burst(1, define_symbol(index, 0, 1), cycle + 1, 0, 600);
+
+    // a first beat in the place of beat 1,024 restarts the count and keeps pc_ready high
+    send_burst(2, define_symbol(index, 0, 2), cycle + 1, 0, 1023);
     first = cycle + 1;
     fork
       strobe_at(first + TLEAD_CYCLES - 1024);
-      send_burst(1, define_symbol(index, 1, 1), first);
+      begin
+        send_burst(1, define_symbol(index, 1, 1), first);
+        send_burst(2, define_symbol(index, 1, 2), first + 1024);
+      end
     join
     wait_lanes_idle();
     check_counters();
@@ -1318,7 +1378,7 @@ module ofdm_cfr_tb;
         configure_case(index[source]);
         wait_cycles(20);
       end
-      send_burst(lane, define_symbol(index[source], 0, lane), cycle + 1);
+      send_burst(lane, define_symbol(index[source], 0, lane % case_antennas(index[source])), cycle + 1);
     end
     apb_write(ADDRESS_SYMBOL_NUMBER, case_word(index[0], 8));
     check_settings();
@@ -1463,7 +1523,8 @@ module ofdm_cfr_tb;
       "framing": test_framing();
       "late_burst": test_late_burst();
       "twiddle_points": run_cases('{"twiddle_points"});
-      "clip_band": run_cases('{"clip_none", "clip_heavy", "clip_zero", "band_empty", "band_full", "band_dc"});
+      "clip_band": run_cases('{"clip_none", "clip_heavy", "clip_zero", "band_empty", "band_full", "band_dc", "shift_max",
+                               "shift_min"});
       "strobes": test_strobes();
       "symbol_number": test_symbol_number();
       default: fail($sformatf("no test named %s", test_name));
