@@ -15,25 +15,25 @@ SLICE_VARS ?= flow/cfr_slice.vars.tcl
 SLICE_RTL ?= $(shell python3 scripts/design_files.py --print designs/cfr_slice.json)
 SLICE_ENV = FLOW_LEVEL=cfr_slice FLOW_RESULTS=$(SLICE_OUT) FLOW_VARS=$(SLICE_VARS) \
   FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/cfr_slice.func.sdc
-SLICE_STAGES := 1_floorplan:2_1_floorplan 2_scan:2_2_scan 3_pdn:2_3_pdn 4_place:3_place 5_cts:4_cts 6_route:6_final
+SLICE_STAGES := 1_floorplan:2_1_floorplan 2_scan:2_2_scan 3_pdn:2_3_pdn 4_place:3_place 5_cts:4_cts 6_route:6_final 7_eco:7_eco
 
 # top
 TOP_OUT ?= $(BUILD)/ofdm_cfr
 TOP_LAYOUT ?= $(BUILD)/ofdm_cfr-$(VARIANT)
 TOP_VARS ?= flow/ofdm_cfr.vars.tcl
 TOP_RTL ?= $(shell python3 scripts/design_files.py --print design.json)
-# outline as die width, full height and north strip, derived from the placed slice (209.92 x 169.56 um):
-# 4 x 209.92 + 3 x 12 + 2 x 10 wide, 2 x 169.56 + 40 + 2 x 5 high, 5% of it given up in the reduced outline.
+# outline as die width, full height and north strip, derived from the placed slice (209.92 x 166.86 um):
+# 4 x 209.92 + 3 x 12 + 2 x 10 wide, 2 x 166.86 + 40 + 2 x 5 high, 5% of it given up in the reduced outline.
 # Empty takes the plan's 896 x 360 um, which fits a slice of at most 155 um.
-TOP_OUTLINE ?= 896 389.12 19.46
+TOP_OUTLINE ?= 896 383.72 19.19
 TOP_ENV = FLOW_LEVEL=ofdm_cfr FLOW_RESULTS=$(TOP_LAYOUT) FLOW_VARS=$(TOP_VARS) FLOW_VARIANT=$(VARIANT) \
   FLOW_OUTLINE="$(TOP_OUTLINE)" \
   FLOW_NETLIST=$(TOP_OUT)/1_synth.v \
-  FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/ofdm_cfr.func.sdc \
+  FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/ofdm_cfr.func.sdc FLOW_SHIFT_SDC=constraints/ofdm_cfr.shift.sdc \
   FLOW_BLOCK_VIEWS="$(SLICE_OUT)/views/cfr_slice.lef $(SLICE_OUT)/views/cfr_slice_SS.lib"
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice image-slice equiv-slice early-slice check-slice \
-  views-slice synth-top floorplan-top place-top image-top early-top check-top \
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice image-slice equiv-slice early-slice check-slice \
+  views-slice synth-top floorplan-top place-top cts-top route-top gds-top image-top early-top check-top signoff signoff-slice signoff-top \
   design-files model check-model vt-mix design bench bench-slice bench-top check-demo ci clean
 
 all: place-slice
@@ -55,6 +55,7 @@ $(SLICE_OUT)/2_3_pdn.odb: $(SLICE_OUT)/2_2_scan.odb flow/cfr_slice/3_pdn.tcl
 $(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/2_3_pdn.odb flow/cfr_slice/4_place.tcl flow/scan_stitch.tcl constraints/cfr_slice.func.sdc
 $(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb flow/cfr_slice/5_cts.tcl
 $(SLICE_OUT)/6_final.odb: $(SLICE_OUT)/4_cts.odb flow/cfr_slice/6_route.tcl
+$(SLICE_OUT)/7_eco.odb: $(SLICE_OUT)/6_final.odb flow/cfr_slice/7_eco.tcl
 
 $(foreach stage,$(SLICE_STAGES),$(eval $(SLICE_OUT)/$(word 2,$(subst :, ,$(stage))).odb: \
   ; $$(SLICE_ENV) $$(PNR) flow/cfr_slice/$(word 1,$(subst :, ,$(stage))).tcl > $(SLICE_OUT)/logs/$(word 1,$(subst :, ,$(stage))).log 2>&1 \
@@ -64,8 +65,10 @@ floorplan-slice: $(SLICE_OUT)/2_1_floorplan.odb
 place-slice: $(SLICE_OUT)/3_place.odb
 cts-slice: $(SLICE_OUT)/4_cts.odb
 route-slice: $(SLICE_OUT)/6_final.odb
+eco-slice: $(SLICE_OUT)/7_eco.odb
 
-# block views of the placed slice, one session a corner
+# block views of the slice, one session a corner: of the placed slice in CI, of the routed one (7_eco)
+# for the top's layout and sign-off
 SLICE_VIEW_STAGE ?= 3_place
 $(SLICE_OUT)/views/cfr_slice_SS.lib: $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb flow/cfr_slice/views.tcl
 	for corner in SS TT FF; do \
@@ -80,11 +83,11 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_STREAMS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 SLICE_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
-$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/6_final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd layout_def=$(SLICE_OUT)/6_final.def -rd out=$@ -rd lefs="$(SLICE_LEFS)" \
+$(SLICE_OUT)/7_eco.gds: $(SLICE_OUT)/7_eco.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$(SLICE_OUT)/7_eco.def -rd out=$@ -rd lefs="$(SLICE_LEFS)" \
 	  -rd gds="$(CELL_STREAMS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt > $(SLICE_OUT)/logs/gds.log 2>&1
 
-gds-slice: $(SLICE_OUT)/6_final.gds
+gds-slice: $(SLICE_OUT)/7_eco.gds
 
 IMAGE_STAGE ?= 3_place
 image-slice: $(SLICE_OUT)/$(IMAGE_STAGE).odb
@@ -99,7 +102,7 @@ equiv-slice: $(SLICE_OUT)/3_place.odb
 	tail -3 $(SLICE_OUT)/logs/equiv.log
 
 early-slice: $(SLICE_OUT)/3_place.odb
-	signoff run signoff/cfr_slice.toml --early $(SLICE_OUT)/3_place.def --out $(SIGNOFF_OUT)/cfr_slice.early
+	signoff run signoff/cfr_slice.toml -D build=$(BUILD) --early $(SLICE_OUT)/3_place.def --out $(SIGNOFF_OUT)/cfr_slice.early
 
 check-slice: $(SLICE_OUT)/3_place.odb
 	python3 scripts/check_floorplan.py cfr_slice $(SLICE_OUT)/3_place.def --vars $(SLICE_VARS)
@@ -115,11 +118,13 @@ $(TOP_OUT)/1_synth.v: $(TOP_RTL) constraints/ofdm_cfr.func.sdc $(SYNTH_SCRIPT) t
 synth-top: $(TOP_OUT)/1_synth.v
 
 # layout of the top in the outline of VARIANT
-TOP_STAGES := 1_floorplan:2_1_floorplan 2_scan:2_2_scan 3_pdn:2_3_pdn 4_place:3_place
+TOP_STAGES := 1_floorplan:2_1_floorplan 2_scan:2_2_scan 3_pdn:2_3_pdn 4_place:3_place 5_cts:4_cts 6_route:6_final
 $(TOP_LAYOUT)/2_1_floorplan.odb: $(TOP_OUT)/1_synth.v $(SLICE_OUT)/views/cfr_slice_SS.lib flow/ofdm_cfr/1_floorplan.tcl flow/common.tcl $(TOP_VARS)
 $(TOP_LAYOUT)/2_2_scan.odb: $(TOP_LAYOUT)/2_1_floorplan.odb flow/ofdm_cfr/2_scan.tcl flow/scan_swap.tcl
 $(TOP_LAYOUT)/2_3_pdn.odb: $(TOP_LAYOUT)/2_2_scan.odb flow/ofdm_cfr/3_pdn.tcl
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_3_pdn.odb flow/ofdm_cfr/4_place.tcl flow/scan_stitch.tcl constraints/ofdm_cfr.func.sdc
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/ofdm_cfr/5_cts.tcl
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/4_cts.odb flow/ofdm_cfr/6_route.tcl
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_LAYOUT)/$(word 2,$(subst :, ,$(stage))).odb: \
   ; mkdir -p $(TOP_LAYOUT)/logs && $$(TOP_ENV) $$(PNR) flow/ofdm_cfr/$(word 1,$(subst :, ,$(stage))).tcl > $(TOP_LAYOUT)/logs/$(word 1,$(subst :, ,$(stage))).log 2>&1 \
@@ -127,9 +132,19 @@ $(foreach stage,$(TOP_STAGES),$(eval $(TOP_LAYOUT)/$(word 2,$(subst :, ,$(stage)
 
 floorplan-top: $(TOP_LAYOUT)/2_1_floorplan.odb
 place-top: $(TOP_LAYOUT)/3_place.odb
+cts-top: $(TOP_LAYOUT)/4_cts.odb
+route-top: $(TOP_LAYOUT)/6_final.odb
 
-image-top: $(TOP_LAYOUT)/3_place.odb
-	IMAGE_DEF=$(TOP_LAYOUT)/3_place.def IMAGE_PNG=$(TOP_LAYOUT)/3_place.png \
+# stream of the routed top, with the slice's own stream merged in
+TOP_LEFS := $(SLICE_LEFS) $(abspath $(SLICE_OUT)/views/cfr_slice.lef)
+$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.gds flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_def=$(TOP_LAYOUT)/6_final.def -rd out=$@ -rd lefs="$(TOP_LEFS)" \
+	  -rd gds="$(CELL_STREAMS) $(SLICE_OUT)/7_eco.gds" -rd tech=$(PLATFORM)/KLayout/asap7.lyt > $(TOP_LAYOUT)/logs/gds.log 2>&1
+
+gds-top: $(TOP_LAYOUT)/6_final.gds
+
+image-top: $(TOP_LAYOUT)/$(IMAGE_STAGE).odb
+	IMAGE_DEF=$(TOP_LAYOUT)/$(IMAGE_STAGE).def IMAGE_PNG=$(TOP_LAYOUT)/$(IMAGE_STAGE).png \
 	IMAGE_LEFS="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_OUT)/views/cfr_slice.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP_LAYOUT)/logs/image.log 2>&1
@@ -140,7 +155,7 @@ check-top: $(TOP_LAYOUT)/3_place.odb
 	  $(if $(filter reduced,$(VARIANT)),--compare $(BUILD)/ofdm_cfr-full/3_place.def)
 
 early-top: $(TOP_LAYOUT)/3_place.odb
-	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) --early $(TOP_LAYOUT)/3_place.def \
+	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) -D build=$(BUILD) --early $(TOP_LAYOUT)/3_place.def \
 	  --out $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT).early
 
 # the floorplan check must fail on a layout whose first buffer macro is turned round
@@ -170,6 +185,18 @@ design:
 	signoff run signoff/cfr_slice.toml --only lock,design --out $(SIGNOFF_OUT)/cfr_slice.design
 	signoff run signoff/ofdm_cfr.toml --only lock,design --out $(SIGNOFF_OUT)/ofdm_cfr.design
 
+# whole sign-off runs, the slice first, since the top needs its pass; the top is built on the views of
+# the routed slice
+signoff: signoff-slice
+	$(MAKE) signoff-top VARIANT=full SLICE_VIEW_STAGE=7_eco
+	$(MAKE) signoff-top VARIANT=reduced SLICE_VIEW_STAGE=7_eco
+
+signoff-slice: $(SLICE_OUT)/7_eco.gds
+	signoff run signoff/cfr_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/cfr_slice
+
+signoff-top: $(TOP_LAYOUT)/6_final.gds
+	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
+
 bench: bench-slice bench-top
 
 bench-slice:
@@ -180,7 +207,7 @@ bench-top:
 
 # continuous integration
 # every step runs, and the last line counts them
-CI_STEPS := design-files check-model bench-slice bench-top place-slice check-slice check-demo equiv-slice early-slice \
+CI_STEPS := design-files check-model bench-slice bench-top place-slice check-slice xcheck scan-shift-slice check-demo equiv-slice early-slice \
   views-slice synth-top place-top check-top early-top
 
 ci:
@@ -194,3 +221,49 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/cfr_slice $(BUILD)/ofdm_cfr $(BUILD)/ofdm_cfr-* $(SIGNOFF_OUT)
+
+# four-state simulation of the block from an unknown state, with resets of minimum length
+VERIF_OUT := build/verif
+XCHECK_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(TOP_RTL) tb/xcheck/ofdm_cfr_xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(VERIF_OUT)/xcheck
+	$(SIM) $(SIM_OPTIONS) $(XCHECK_FILES) $(XCHECK_ARGS) > $(VERIF_OUT)/xcheck/xcheck.log 2>&1 \
+	  || (tail -20 $(VERIF_OUT)/xcheck/xcheck.log; exit 1)
+	tail -1 $(VERIF_OUT)/xcheck/xcheck.log
+
+# scan shift through every chain of the placed slice, on the kit's cell models
+STDCELL_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_SLICE_NETLIST ?= $(SLICE_OUT)/3_place.v
+SCAN_SLICE_OUT := $(VERIF_OUT)/scan/cfr_slice
+
+.PHONY: scan-shift-slice
+scan-shift-slice: $(SLICE_OUT)/3_place.odb
+	python3 scripts/scan_shift.py $(SCAN_SLICE_NETLIST) --top cfr_slice --chains 4 --out $(SCAN_SLICE_OUT)
+	$(SIM) $(SIM_OPTIONS) $(STDCELL_MODELS) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
+	  $(SCAN_SLICE_OUT)/netlist.v tb/scan/cfr_slice_scan_tb.sv $$(cat $(SCAN_SLICE_OUT)/chains.args) \
+	  > $(SCAN_SLICE_OUT)/shift.log 2>&1 || (tail -20 $(SCAN_SLICE_OUT)/shift.log; exit 1)
+	tail -1 $(SCAN_SLICE_OUT)/shift.log
+
+# flat timing of the block across the slice boundary, from the sign-off runs' netlists and parasitics,
+# one session for each mode and corner
+FLAT_RUNS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+FLAT_SLICE := $(SIGNOFF_OUT)/cfr_slice
+FLAT_TOP = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
+
+.PHONY: flat-timing
+flat-timing:
+	failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  log=$(FLAT_TOP)/flat_$$1_$$2.log; \
+	  FLAT_MODE=$$1 FLAT_CORNER=$$2 FLAT_CHECK=$$3 FLAT_REPORT=$(FLAT_TOP)/flat_$$1_$$2.rpt \
+	    FLAT_SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$2.spef \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$2.spef \
+	    FLOW_THREADS=$(PNR_THREADS) $(PNR) flow/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep "^flat" $$log || { echo "flat timing $$run did not finish"; failed=1; }; \
+	done; \
+	test $$failed -eq 0

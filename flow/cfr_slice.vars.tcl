@@ -45,9 +45,14 @@ set max_layer M5
 set min_clock_layer M4
 
 # placement
-set place_density 0.60
+# the logic band is about a third full, and a low target spreads it enough to clear the
+# channel mouths and the twiddle pins in global route
+set place_density 0.32
 
 # scan
+# the scan enable tree is built on estimated wires, and its slew grew by up to 15% once routed into the
+# buffer channels, so it is built with a third of the limit in hand
+set scan_enable_slew_margin 30
 set scan_chain_clocks {clk 4}
 set scan_first_chain 0
 set scan_strip 10.0
@@ -65,3 +70,6 @@ set hold_margin 10
 # routing stage
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set router_iterations 64
+
+# ECO
+set eco_margin 10

@@ -7,18 +7,32 @@ set_thread_count $::env(FLOW_THREADS)
 file mkdir $results
 
 # libraries
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-set block_views [split [string trim [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : ""}]]]
-foreach vt {RVT LVT SLVT} {
-  foreach group {SIMPLE AO OA INVBUF} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
-  }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+# Layout stages time setup at SS and hold at FF as well, because sign-off finds the hold misses at FF.
+# A view is written in a session of one corner.
+set corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {SS FF}}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-foreach view [lsearch -all -inline -glob $block_views *.lib] {
-  read_liberty $view
+set block_views [split [string trim [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : ""}]]]
+set corner_libraries {}
+foreach library_corner $corners {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SIMPLE AO OA INVBUF} {
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]] 0]
+    }
+    lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_*.lib]] 0]
+  }
+  lappend files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib
+  foreach view [lsearch -all -inline -glob $block_views *.lib] {
+    lappend files [string map [list _SS.lib _$library_corner.lib] $view]
+  }
+  set scene [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach file $files {
+    read_liberty {*}$scene $file
+  }
+  dict set corner_libraries $library_corner $files
 }
 
 # design: the netlist for the first stage, else the checkpoint before
@@ -57,12 +71,52 @@ foreach query {get_ports get_clocks get_cells get_nets get_lib_cells} {
 # the timer applies the set_max_delay of an asynchronous input only from an arrival, so the flow gives
 # each one a zero delay on the clock of its synchronizer. The SDC leaves them without one.
 proc read_constraints {} {
-  global async_inputs
+  global async_inputs corners corner_libraries
+  set shift [info exists ::env(FLOW_SHIFT_SDC)]
+  if {$shift} {
+    set_mode func
+  }
   read_sdc $::env(FLOW_SDC)
   foreach {port clock} $async_inputs {
     set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
   }
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # The platform's single signal value stands for all layers and misses the coupling that extraction
+  # finds, so the extraction rules price every estimate and stay in force over the platform script.
+  set_extraction_rules_file -flow $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+  # The functional SDC leaves the scan inputs out, so the shift mode gets scenes of its own where a
+  # level has scan inputs with a hold check of their own.
+  if {$shift} {
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    foreach corner $corners {
+      if {"shift_$corner" ni $scenes} {
+        define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
+      }
+    }
+  }
+}
+
+# buffers and inverters below a port
+# A net that the constraints hold constant has no slew to repair, so later repairs would shrink the
+# buffers that repair_design -case_ports gave it. They are kept as built.
+proc keep_buffer_tree {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set kept 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  puts "$port: $kept buffers kept"
 }
 
 proc save_stage {name} {

@@ -54,3 +54,22 @@ set scan_strip 10.0
 set scan_only_pins {*/SI *scan_in?*?}
 set scan_fold 1
 set scan_excluded {*_sync*}
+
+# clock tree
+# clk climbs the central channel from its south pin in repeaters clock_trunk_step apart, and an H-tree in
+# the spine ends in one tap for each column of two slices.
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_tree_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_trunk_step 60.0
+set clock_wire_layer M5
+set clock_max_skew 25
+# a tap whose registers see the clock more than half a delay buffer before the latest tap's gets one
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_tap_tolerance 16
+set hold_margin 10
+
+# routing stage
+set setup_margin 20
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+set router_iterations 64

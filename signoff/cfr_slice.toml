@@ -1,6 +1,10 @@
 include = "signoff/cfr_slice.limits.toml"
 design = "designs/cfr_slice.json"
 
+# the build folder, for a run on another one: -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cfr_slice.func.sdc"]
@@ -34,6 +38,17 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
+# unread port
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode bypasses only the top's reset synchronizers, and the slice has none, so nothing inside reads it"
+
+# registers named apart
+[[retimed]]
+registers = ["u_engine.u_clip.u_lane0.excess_*", "u_engine.u_clip.u_lane1.excess_*"]
+reason = "excess_sum_11 and excess_carry_11 are arrays of vectors that start at bit 4 and bit 6; the RTL reader numbers their bits from 0 while the netlist keeps the RTL's numbers, so the bits cannot be paired by name. the flow's equivalence check proves the placed netlist equal to the RTL (make equiv-slice)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -41,6 +56,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [files]
-synth = "build/flow/cfr_slice/1_synth.v"
-def = "build/flow/cfr_slice/6_final.def"
-gds = "build/flow/cfr_slice/6_final.gds"
+synth = "$build/cfr_slice/1_synth.v"
+def = "$build/cfr_slice/7_eco.def"
+gds = "$build/cfr_slice/7_eco.gds"

@@ -3,8 +3,11 @@ name = "ofdm_cfr-$variant"
 design = "design.json"
 patience = 3
 
+# the outline, the build folder and the slice's own sign-off run within it
 [vars]
 variant = "full"
+build = "build/flow"
+slice_signoff = "signoff/cfr_slice"
 
 [[mode]]
 name = "func"
@@ -45,10 +48,10 @@ output_ns = [0.0, 4.0]
 
 [[macro]]
 name = "cfr_slice"
-lef = "build/flow/cfr_slice/views/cfr_slice.lef"
-gds = "build/flow/cfr_slice/6_final.gds"
-lib = { slow = "build/flow/cfr_slice/views/cfr_slice_SS.lib", typical = "build/flow/cfr_slice/views/cfr_slice_TT.lib", fast = "build/flow/cfr_slice/views/cfr_slice_FF.lib" }
-report = "build/flow/signoff-cfr_slice/report.json"
+lef = "$build/cfr_slice/views/cfr_slice.lef"
+gds = "$build/cfr_slice/7_eco.gds"
+lib = { slow = "$build/cfr_slice/views/cfr_slice_SS.lib", typical = "$build/cfr_slice/views/cfr_slice_TT.lib", fast = "$build/cfr_slice/views/cfr_slice_FF.lib" }
+report = "$build/$slice_signoff/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -93,6 +96,6 @@ from = ["u_apb_bridge.request_word", "u_apb_bridge.request_write", "u_apb_bridge
 reason = "held from the request until the acknowledge falls, and read only behind the synchronized handshake"
 
 [files]
-synth = "build/flow/ofdm_cfr/1_synth.v"
-def = "build/flow/ofdm_cfr-$variant/6_final.def"
-gds = "build/flow/ofdm_cfr-$variant/6_final.gds"
+synth = "$build/ofdm_cfr/1_synth.v"
+def = "$build/ofdm_cfr-$variant/6_final.def"
+gds = "$build/ofdm_cfr-$variant/6_final.gds"

@@ -72,6 +72,8 @@ foreach buffer $buffer_order {
   set x [expr {$x + $pair_width}]
 }
 
+set row_top [ord::microns_to_dbu [expr {$core_margin + $sram_height}]]
+
 # twiddle macros
 set twiddle [[ord::get_db] findMaster $twiddle_master]
 set twiddle_width [ord::dbu_to_microns [$twiddle getWidth]]
@@ -81,6 +83,13 @@ set y [expr {$core_margin + $sram_height + ($core_height - $sram_height - $twidd
 lassign $twiddle_macros left right
 place_macro -macro_name [find_macro $left] -location [list [expr {$centre - $twiddle_channel / 2 - $twiddle_width}] $y] -orientation MY
 place_macro -macro_name [find_macro $right] -location [list [expr {$centre + $twiddle_channel / 2}] $y] -orientation R0
+
+# The strip between the macro row and the twiddle pair is where the wires of both meet those leaving
+# channels A and B westwards, so global placement leaves it to them.
+set strip [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$centre - $twiddle_channel / 2 - $twiddle_width - $macro_halo}]] $row_top \
+  [ord::microns_to_dbu [expr {$centre + $twiddle_channel / 2 + $twiddle_width + $macro_halo}]] [ord::microns_to_dbu $y]]
+$strip setSoft
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -100,5 +109,21 @@ place_pins -hor_layers M4 -ver_layers $pin_layer {*}$closed
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Cells in the margins beside the macro row can reach the logic band only northwards, on M3 and M5, and
+# crowd the router at the row's corners, so the margins lose their taps and take no cells.
+set core [$block getCoreArea]
+set row_pitch [ord::microns_to_dbu $row_height]
+set margin_top [expr {[$core yMin] + int(ceil(double($row_top - [$core yMin]) / $row_pitch)) * $row_pitch}]
+set west_edge [ord::microns_to_dbu [expr {$core_margin + $macro_row_margin}]]
+set east_edge [ord::microns_to_dbu [expr {$core_margin + $macro_row_margin + [llength $buffer_order] * $pair_width}]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_master && [$box yMin] < $margin_top && ([$box xMax] <= $west_edge || [$box xMin] >= $east_edge)} {
+    odb::dbInst_destroy $inst
+  }
+}
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_edge $margin_top
+odb::dbBlockage_create $block $east_edge [$core yMin] [$core xMax] $margin_top
 
 save_stage 2_1_floorplan

@@ -9,11 +9,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 check_supplies
 check_macros
 
+# port buffers
+buffer_ports -inputs -outputs
+
 # global placement
 global_placement -timing_driven -density $place_density
 
 # scan chains
 source $flow_dir/scan_stitch.tcl
+
+# scan enable tree
+# scan_en is held constant in both modes, and the timer gives a constant net no real slew, so its tree
+# to every scan flop is repaired with the case analysis lifted and the SDC read again afterwards.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $scan_enable_slew_margin
+keep_buffer_tree scan_en
+read_constraints
 
 # legal placement
 detailed_placement

@@ -21,10 +21,33 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 
-# leaves: buffers of the tree that drive flip-flop clock pins
+# leaves: buffers of the tree that drive flip-flop clock pins, with only buffers between them and the
+# clock port. A leaf behind a clock gate would clock its macro only while the gate is open.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![ungated $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -40,6 +63,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Each macro gets a copy of its nearest leaf, placed at its clock pin and driven by that leaf's input,
+# so that it sees the flops' own arrival and its pin and wire load no leaf that drives flops.
 foreach {iterm old_net} $macro_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -47,11 +73,23 @@ foreach {iterm old_net} $macro_pins {
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $inst
       set best_distance $distance
     }
   }
-  $iterm connect [expr {$best eq "" ? $old_net : $best}]
+  if {$best eq ""} {
+    $iterm connect $old_net
+    continue
+  }
+  set macro [$iterm getInst]
+  set copy [odb::dbInst_create $block [$best getMaster] "[$macro getName]_clock_leaf"]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  set leaf_net [odb::dbNet_create $block "[$macro getName]_clock"]
+  $leaf_net setSigType CLOCK
+  [$copy findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
 }
 
 # timing repair

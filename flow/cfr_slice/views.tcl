@@ -13,7 +13,7 @@ puts $channel [join $lines \n]
 close $channel
 
 # a view of a routed slice carries its clock tree and extracted wires
-set routed [expr {$::env(FLOW_VIEW_STAGE) eq "6_final"}]
+set routed [expr {$::env(FLOW_VIEW_STAGE) in {6_final 7_eco}}]
 set ::clock_tree_built $routed
 read_sdc $view_sdc
 source $platform/setRC.tcl

@@ -9,6 +9,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 check_supplies
 check_macros
 
+# port buffers
+# repairs would take out the buffers of ports whose paths have slack, so they are kept
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 # global placement
 global_placement -timing_driven -density $place_density
 
@@ -61,6 +66,12 @@ puts "scan: [expr {2 * [llength $slices]}] chains through the slices"
 
 # scan chains of the top's own flops
 source $flow_dir/scan_stitch.tcl
+
+# scan enable tree
+# scan_en is held constant in both modes, and repairs would leave its net to every scan flop unbuffered
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin 10
+keep_buffer_tree scan_en
 
 # legal placement
 detailed_placement
