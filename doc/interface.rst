@@ -283,7 +283,9 @@ Where the order is free, either outcome is correct.
      - The order is free. The counter reads 0 or 1 afterwards.
    * - APB access during a core reset
      - ``apb_pready`` stays low until the core is out of reset, and the access
-       then completes within 10 ``pclk`` cycles of ``rst_n`` rising. A write is
+       then completes within 10 ``pclk`` cycles of ``rst_n`` rising. An access
+       that the register file finished before the reset reached it can still
+       complete up to 4 ``pclk`` periods after ``rst_n`` falls. A write is
        applied after the reset, and it may also have been applied before. A
        read returns the value after the reset, or the value before it if the
        access completed before the reset reached the register file.
