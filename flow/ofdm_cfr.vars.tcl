@@ -54,6 +54,7 @@ set scan_strip 10.0
 set scan_only_pins {*/SI *scan_in?*?}
 set scan_fold 1
 set scan_excluded {*_sync*}
+set scan_port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
 # clk climbs the central channel from its south pin in repeaters clock_trunk_step apart, and an H-tree in

@@ -5,7 +5,9 @@ Runs
 Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 30 ps of
 setup uncertainty and 5% derates. Placement figures use ideal clocks and the placer's wire
 estimate, so they are not comparable with routed figures, which use extracted parasitics. The
-record of each run that decided something is named in the first column.
+record of each run that decided something is named in the first column. Figures marked so are
+sign-off's own, from its extraction at every corner; the others are the flow's. Top utilization
+counts the slices as placed area.
 
 .. csv-table::
    :header: "Run", "Level", "Width", "Stage", "WNS ps", "TNS ns", "Hold ps", "Overflow", "DRC", "Cells", "Util"
@@ -19,4 +21,15 @@ record of each run that decided something is named in the first column.
    "`03 <03-first-routed-slice.rst>`__", "slice", "18", "route", "-196", "-12.7", "+23", "0", "0", "n/a", "52%"
    "`04 <04-first-placed-top.rst>`__", "top", "18", "place full", "-118", "-0.56", "+23", "n/a", "n/a", "13,319", "n/a"
    "`04 <04-first-placed-top.rst>`__", "top", "18", "place red.", "-164", "-2.9", "+30", "n/a", "n/a", "13,319", "n/a"
-
+   "`05 <05-estimate-against-extraction.rst>`__", "slice", "18", "route, re-timed", "-107 so", "-2.90 so", "-29.5 FF so", "n/a", "0", "n/a", "52%"
+   "`06 <06-slice-density-at-global-route.rst>`__", "slice", "16", "global rte, 0.60", "-135", "-6.4", "+10", "1,038 tracks", "n/a", "n/a", "53%"
+   "`06 <06-slice-density-at-global-route.rst>`__", "slice", "16", "global rte, 0.32", "+17", "0", "+10.7", "0", "n/a", "n/a", "53%"
+   "`07 <07-slice-routed-at-width-16.rst>`__", "slice", "16", "route, no blockages", "n/a", "n/a", "n/a", "0", "21 to 117", "n/a", "53%"
+   "`07 <07-slice-routed-at-width-16.rst>`__", "slice", "16", "route", "+12.1", "0", "+10.2", "0", "0", "n/a", "52%"
+   "`08 <08-slice-first-signoff.rst>`__", "slice", "16", "sign-off 1, FAIL", "+20.2 so", "0", "+9.7 so", "0", "0", "n/a", "52%"
+   "`09 <09-slice-clock-and-scan-enable.rst>`__", "slice", "16", "sign-off 2, FAIL", "+21.9 so", "0", "+12.0 so", "0", "0", "n/a", "52.5%"
+   "`09 <09-slice-clock-and-scan-enable.rst>`__", "slice", "16", "sign-off 3, FAIL", "+20.3 so", "0", "+9.8 so", "0", "0", "39,131", "52.5%"
+   "`09 <09-slice-clock-and-scan-enable.rst>`__", "slice", "16", "sign-off 4, FAIL", "+19.1 so", "0", "+10.1 so", "0", "0", "n/a", "52.5%"
+   "`11 <11-slice-signed-off.rst>`__", "slice", "16", "sign-off 7, PASS", "+43.3 so", "0", "+12.5 so", "0", "0", "39,282", "52.5%"
+   "`10 <10-top-clock-tree-and-route.rst>`__", "top", "16", "route full", "+14.4", "0", "+13.1", "0", "0", "n/a", "84%"
+   "`10 <10-top-clock-tree-and-route.rst>`__", "top", "16", "route full, skew 25", "-34 so", "-0.84 so", "+14.0", "0", "0", "n/a", "84%"

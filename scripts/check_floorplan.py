@@ -180,11 +180,22 @@ def check_scan(report, layout, chains, scan_ports, excluded=()):
     flops = {name for name, (master, _, _, _) in layout.components.items() if master.startswith("SDFH")}
     plain_flops = [plain(name) for name, (master, _, _, _) in layout.components.items() if re.match(r"DFF|DHL|DLL", master)
                    and not any(re.fullmatch(glob_regex(pattern), plain(name)) for pattern in excluded)]
+    def leads_to_scan(net, chain, depth=0):
+        if net is None or depth > 64:
+            return False
+        for instance, pin in readers[net]:
+            if pin == "SI" or instance == "PIN" and pin == f"scan_out[{chain}]" or re.fullmatch(r"scan_in\[\d+\]", pin):
+                return True
+            if pin == "A" and re.match(r"BUF|INV", layout.components.get(instance, ("",))[0]) \
+                    and leads_to_scan(by_net.get((instance, "Y")), chain, depth + 1):
+                return True
+        return False
+
     seen, complete = set(), 0
     for chain in range(chains):
         net = by_net.get(("PIN", f"scan_in[{chain}]"))
         length, ended, passed = 0, False, []
-        for _ in range(len(flops) + 2):
+        for _ in range(len(layout.components) + 2):
             if net is None:
                 break
             if ("PIN", f"scan_out[{chain}]") in readers[net]:
@@ -203,6 +214,13 @@ def check_scan(report, layout, chains, scan_ports, excluded=()):
             if buffers:
                 ended = True
                 break
+            # a port, hold or repair buffer in the chain is passed through
+            repeaters = [instance for instance, pin in readers[net] if pin == "A"
+                         and re.match(r"BUF|INV", layout.components.get(instance, ("",))[0])
+                         and leads_to_scan(by_net.get((instance, "Y")), chain)]
+            if not nexts and len(repeaters) == 1:
+                net = by_net.get((repeaters[0], "Y"))
+                continue
             if len(nexts) != 1 or nexts[0] in seen:
                 break
             seen.add(nexts[0])

@@ -64,6 +64,12 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
 
+# unread port bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores address bits 1:0 by definition, so the bridge captures apb_paddr[11:2] alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -83,6 +89,14 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode drives the reset nets from the pins, past the synchronizers"
+
+# scan inputs of the slices in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "the functional SDC leaves the scan inputs untimed, and a slice samples its scan inputs only with scan_en high, in shift mode, where they are timed against clk"
 
 # register access between pclk and clk
 [[crossing]]

@@ -111,19 +111,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Cells in the margins beside the macro row can reach the logic band only northwards, on M3 and M5, and
-# crowd the router at the row's corners, so the margins lose their taps and take no cells.
+# crowd the router at the row's corners, so the margins lose their rows and taps.
 set core [$block getCoreArea]
 set row_pitch [ord::microns_to_dbu $row_height]
 set margin_top [expr {[$core yMin] + int(ceil(double($row_top - [$core yMin]) / $row_pitch)) * $row_pitch}]
 set west_edge [ord::microns_to_dbu [expr {$core_margin + $macro_row_margin}]]
 set east_edge [ord::microns_to_dbu [expr {$core_margin + $macro_row_margin + [llength $buffer_order] * $pair_width}]]
+proc in_margin {box} {
+  global margin_top west_edge east_edge
+  expr {[$box yMin] < $margin_top && ([$box xMax] <= $west_edge || [$box xMin] >= $east_edge)}
+}
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq $tap_master && [$box yMin] < $margin_top && ([$box xMax] <= $west_edge || [$box xMin] >= $east_edge)} {
+  if {[[$inst getMaster] getName] eq $tap_master && [in_margin [$inst getBBox]]} {
     odb::dbInst_destroy $inst
   }
 }
-odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_edge $margin_top
-odb::dbBlockage_create $block $east_edge [$core yMin] [$core xMax] $margin_top
+foreach row [$block getRows] {
+  if {[in_margin [$row getBBox]]} {
+    odb::dbRow_destroy $row
+  }
+}
 
 save_stage 2_1_floorplan

@@ -19,7 +19,8 @@ global_placement -timing_driven -density $place_density
 
 # scan chains through the slices
 # top chain n runs through chains 2(n mod 2) and 2(n mod 2) + 1 of slice n / 2, which are joined inside
-# the top. The netlist ties the slices' scan inputs low, and leaves their scan outputs open.
+# the top. The netlist ties the slices' scan inputs low, and leaves their scan outputs open, so the
+# scan input ports get their buffers here.
 set block [ord::get_db_block]
 set slices [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $slice_master ? $inst : [continue]}}]]
 set slices [lsort -command {apply {{a b} {
@@ -41,6 +42,10 @@ for {set chain 0} {$chain < 2 * [llength $slices]} {incr chain} {
   set from [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach part [list $first [expr {$first + 1}]] {
     rewire [$slice findITerm "scan_in\[$part\]"] $from
+    if {$part == $first} {
+      insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [$from getName]] \
+        -buffer_name scan_in_buffer_$chain -net_name scan_in_buffer_$chain
+    }
     set output [$slice findITerm "scan_out\[$part\]"]
     set from [$output getNet]
     if {$from eq "NULL"} {
