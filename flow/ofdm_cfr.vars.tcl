@@ -55,6 +55,8 @@ set scan_only_pins {*/SI *scan_in?*?}
 set scan_fold 1
 set scan_excluded {*_sync*}
 set scan_port_buffer BUFx2_ASAP7_75t_R
+# the scan enable tree is built on estimated wires with a third of the slew limit in hand
+set scan_enable_slew_margin 30
 
 # clock tree
 # clk climbs the central channel from its south pin in repeaters clock_trunk_step apart, and an H-tree in

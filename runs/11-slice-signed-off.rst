@@ -18,19 +18,20 @@ once more and repairs the tree on the extracted wires with 10% in hand, through 
 That database (build/flow2/so-slice) still left rows without taps in the two margins beside the macro
 row, and the early check of CI refuses them (3.2% of the rows over 30 um from a tap, against 2%). The
 floorplan now deletes those rows with their taps. The rebuilt slice routed with no markers at +18.2 ps
-of setup and +10.2 ps of hold in the flow, and passed the early check.
+of setup and +10.2 ps of hold in the flow, passed the early check and passed sign-off again
+(build/flow2/so-slice-i), which recorded its figures in runs/signoff.csv.
 
 =====================  ==================  ==================
-Figure                 sign-off run 7      rows deleted
+Figure                 sign-off run 7      run 8, rows deleted
 =====================  ==================  ==================
-verdict                PASS, 27 checks     see index
-setup WNS (SS)         +43.3 ps            see index
-hold WNS               +12.5 ps            see index
-power (workload)       113.2 mW            see index
-IR drop                0.42%               see index
-utilization            52.5%               see index
-placed cells           39,282              see index
-wire                   394 mm              see index
+verdict                PASS, 27 checks     PASS, 27 checks
+setup WNS (SS)         +43.3 ps            +23.4 ps
+hold WNS               +12.5 ps            +10.0 ps
+power (workload)       113.2 mW            113.0 mW
+IR drop                0.42%               0.50%
+utilization            52.5%               52.3%
+placed cells           39,282              39,049
+wire                   394 mm              393 mm
 router markers         0                   0
 =====================  ==================  ==================
 

@@ -42,15 +42,29 @@ and the worst of the rest, 30 mV, are fillers in the channels at the height of t
 The figure therefore measures the analysis's single feed point for each slice more than the grid,
 and no own check of the grid into the slices' straps stands in for it yet.
 
-=====================  =====================  =====================
-Figure                 partial, skew 25 ps    whole run, taps balanced
-=====================  =====================  =====================
-setup WNS (sign-off)   -34 ps, 83 ends        pass (36 of 36 items)
-hold WNS (sign-off)    pass                   pass
-port skew              not run                pass
-router markers         0                      0
-verdict                FAIL                   FAIL, 5 checks
-=====================  =====================  =====================
+The whole run took 44 minutes, 2,646 s of it in DRC, and ended FAIL with 24 checks passed: equiv,
+rtl, structure, crossings, ir and record failed (record only for want of a first row). Its figures:
+setup +53.1 ps, hold +10.2 ps, power 915 mW, wire 708 mm, latency 32,246 cycles and symbol time
+32,175 cycles (both goals pass), and the slice level passes.
 
-The reduced outline was routed with the same scripts and passed the floorplan and pin comparison
-check, but was not signed off.
+Once the slice had been rebuilt (run 11) the top was routed again on its views, and a partial run
+found 78 scan enable pins up to 430 ps against the 320 ps limit: the top had the slice's blind repair
+of the constant scan enable net. The top now lifts the case analysis in both modes at placement, with
+30% in hand, and again after detailed routing, with 10%. That layout passed slack, electrical and
+clocks (setup +47.2 ps, hold +16.1 ps). The reduced outline, routed with the same scripts on the same
+views, passed electrical and clocks, and failed setup by 47.3 ps on three endpoints, all from
+fab_in_valid to the stage 1 valid registers (a 527 um path; the flow read -19.1 ps).
+
+=====================  ===================  ====================  ====================
+Figure                 partial, skew 25 ps  whole run, taps       final slice, partial
+=====================  ===================  ====================  ====================
+setup WNS (sign-off)   -34 ps, 83 ends      +53.1 ps              +47.2 ps
+hold WNS (sign-off)    pass                 +10.2 ps              +16.1 ps
+scan enable slew       pass                 pass                  pass after the fix
+port skew              not run              pass                  pass
+router markers         0                    0                     0
+verdict                FAIL                 FAIL, 24 passed       PARTIAL, 3 passed
+=====================  ===================  ====================  ====================
+
+No whole run was made on the final layouts of either outline, and the reduced outline had only the
+partial run that the index gives.

@@ -33,3 +33,10 @@ counts the slices as placed area.
    "`11 <11-slice-signed-off.rst>`__", "slice", "16", "sign-off 7, PASS", "+43.3 so", "0", "+12.5 so", "0", "0", "39,282", "52.5%"
    "`10 <10-top-clock-tree-and-route.rst>`__", "top", "16", "route full", "+14.4", "0", "+13.1", "0", "0", "n/a", "84%"
    "`10 <10-top-clock-tree-and-route.rst>`__", "top", "16", "route full, skew 25", "-34 so", "-0.84 so", "+14.0", "0", "0", "n/a", "84%"
+   "`11 <11-slice-signed-off.rst>`__", "slice", "16", "sign-off 8, PASS", "+23.4 so", "0", "+10.0 so", "0", "0", "39,049", "52.3%"
+   "`12 <12-top-first-signoff.rst>`__", "top", "16", "route full, taps", "+60.0", "0", "+15.5", "0", "0", "n/a", "84%"
+   "`12 <12-top-first-signoff.rst>`__", "top", "16", "sign-off full, FAIL", "+53.1 so", "0", "+10.2 so", "0", "0", "n/a", "84%"
+   "`12 <12-top-first-signoff.rst>`__", "top", "16", "route reduced", "+33.2", "0", "+16.7", "0", "0", "n/a", "88%"
+   "`12 <12-top-first-signoff.rst>`__", "top", "16", "route full, final slice", "+26.5", "0", "+16.7", "0", "0", "n/a", "84%"
+   "`12 <12-top-first-signoff.rst>`__", "top", "16", "full, scan enable fix", "+47.2 so", "0", "+16.1 so", "0", "0", "n/a", "84%"
+   "`12 <12-top-first-signoff.rst>`__", "top", "16", "reduced, final", "-47.3 so", "-0.13 so", "+13.4 so", "0", "0", "n/a", "88%"

@@ -73,10 +73,16 @@ puts "scan: [expr {2 * [llength $slices]}] chains through the slices"
 source $flow_dir/scan_stitch.tcl
 
 # scan enable tree
-# scan_en is held constant in both modes, and repairs would leave its net to every scan flop unbuffered
+# scan_en is held constant in both modes, and the timer gives a constant net no real slew, so its tree
+# to every scan flop is repaired with the case analysis lifted and the SDC read again afterwards.
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 10
+repair_design -slew_margin $scan_enable_slew_margin
 keep_buffer_tree scan_en
+read_constraints
 
 # legal placement
 detailed_placement

@@ -28,6 +28,28 @@ report_tns
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $router_iterations
 
+# scan enable slew on the routed wires
+# The tree was built on estimated wires, so it is repaired again on the extracted ones, with the case
+# analysis lifted as at placement. Placement kept its cells from the sizing of later stages, and this
+# repair may resize them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+repair_design -slew_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/scan_enable_drc.rpt -droute_end_iter $router_iterations
+read_constraints
+set_propagated_clock [all_clocks]
+
 # repair on extracted wires
 # Sign-off finds the mean clock arrival of the finished tree afresh, and read port paths up to 18 ps
 # worse than this flow on the first routed tops, so the repair keeps setup_margin in hand.
