@@ -190,6 +190,8 @@ design:
 signoff: signoff-slice
 	$(MAKE) signoff-top VARIANT=full SLICE_VIEW_STAGE=7_eco
 	$(MAKE) signoff-top VARIANT=reduced SLICE_VIEW_STAGE=7_eco
+	$(MAKE) flat-timing VARIANT=full
+	$(MAKE) flat-timing VARIANT=reduced
 
 signoff-slice: $(SLICE_OUT)/7_eco.gds
 	signoff run signoff/cfr_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/cfr_slice

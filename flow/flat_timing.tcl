@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 read_sdc constraints/ofdm_cfr.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Port budgets count from the mean clock arrival, which here would take in every slice register, so
+# the paths at the pins are left to the top's own sign-off run, which counts its own registers alone.
+set_false_path -from [all_inputs]
+set_false_path -to [all_outputs]
+
 # The top's constraints hold no SRAM, so the slices' derate of their typical-only macros is applied here.
 set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $macros

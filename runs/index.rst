@@ -40,3 +40,4 @@ counts the slices as placed area.
    "`12 <12-top-first-signoff.rst>`__", "top", "16", "route full, final slice", "+26.5", "0", "+16.7", "0", "0", "n/a", "84%"
    "`12 <12-top-first-signoff.rst>`__", "top", "16", "full, scan enable fix", "+47.2 so", "0", "+16.1 so", "0", "0", "n/a", "84%"
    "`12 <12-top-first-signoff.rst>`__", "top", "16", "reduced, final", "-47.3 so", "-0.13 so", "+13.4 so", "0", "0", "n/a", "88%"
+   "`13 <13-flat-timing.rst>`__", "block", "16", "flat, full", "+22.9", "0", "+10.4 FF", "n/a", "n/a", "n/a", "n/a"
