@@ -202,10 +202,10 @@ signoff-top: $(TOP_LAYOUT)/6_final.gds
 bench: bench-slice bench-top
 
 bench-slice:
-	signoff run signoff/cfr_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cfr_slice.bench
+	signoff run signoff/cfr_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/cfr_slice.bench
 
 bench-top:
-	signoff run signoff/ofdm_cfr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ofdm_cfr.bench
+	signoff run signoff/ofdm_cfr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ofdm_cfr.bench
 
 # continuous integration
 # every step runs, and the last line counts them
