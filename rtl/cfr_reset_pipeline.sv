@@ -9,16 +9,19 @@ module cfr_reset_pipeline (
 );
 
   logic root_q;
+  logic trunk_q;
 
   // root at the west end of the spine
+  // scan_mode's bypass makes the root the first register behind rst_n, so it feeds one register alone
   always_ff @(posedge clk) begin
     root_q <= reset_n;
+    trunk_q <= root_q;
   end
 
   // one copy for each half of the spine
   always_ff @(posedge clk) begin
-    west_reset_n <= root_q;
-    east_reset_n <= root_q;
+    west_reset_n <= trunk_q;
+    east_reset_n <= trunk_q;
   end
 
   // unit copies, as deep as the slice pins

@@ -331,13 +331,13 @@ module ofdm_cfr (
       .status                  (status_from_slice[4*slice+:4])
     );
 
-    // chains are stitched after placement
+    // top chain 2k + j runs through slice chains 2j and 2j + 1 of slice k
     cfr_slice u_slice (
       .clk               (clk),
       .rst_n             (slice_rst_n),
       .scan_en           (scan_en),
       .scan_mode         (scan_mode),
-      .scan_in           (4'd0),
+      .scan_in           ({slice_scan_out[2], scan_in[2*slice+1], slice_scan_out[0], scan_in[2*slice]}),
       .scan_out          (slice_scan_out),
       .in_valid          (slice_in_valid),
       .in_first          (slice_in_first),
@@ -359,6 +359,9 @@ module ofdm_cfr (
       .sts_underrun      (slice_sts_underrun),
       .sts_framing_error (slice_sts_framing_error)
     );
+
+    assign scan_out[2*slice] = slice_scan_out[1];
+    assign scan_out[2*slice+1] = slice_scan_out[3];
   end
 
   // status back to the west end
@@ -433,6 +436,7 @@ module ofdm_cfr (
   );
 
   // scan
-  assign scan_out = '0;
+  // the chains of the top's own flops are stitched after placement
+  assign scan_out[17:16] = '0;
 
 endmodule
