@@ -34,6 +34,10 @@ set tap_distance 25
 
 # power
 set rail_width 0.018
+# bumps of each supply on a 40 um grid, VSS at (20 + 40i, 20 + 40j) um and VDD 20 um further in x and y,
+# so the M8 and M9 straps of VSS are centred at 18 um and those of VDD at 22 um modulo 20 um; the offset
+# counts from the core's corner to the first strap's centre
+set bump_strap_offset 16.92
 
 # asynchronous inputs and the clocks of their synchronizers
 set async_inputs {rst_n clk presetn pclk}
@@ -71,6 +75,9 @@ set clock_max_skew 25
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_tap_tolerance 16
 set hold_margin 10
+# mean register insertion of the routed slice at SS with the top's tree driving its pin, from the slice's
+# own clock report read flat
+set slice_register_insertion 306.0
 
 # routing stage
 set setup_margin 20

@@ -114,7 +114,12 @@ foreach {edge patterns x} [list west $west_pins 0 east $east_pins $die_width] {
   }
 }
 
-set fabric_south [edge_pins {fab_in_*}]
+# the valid and credit pins stand in the middle of the data pins, so that the valid reaches every group's
+# copy from the centre
+set fabric_data [edge_pins {fab_in_data}]
+set half [expr {[llength $fabric_data] / 2}]
+set fabric_south [concat [lrange $fabric_data 0 [expr {$half - 1}]] [edge_pins {fab_in_valid fab_in_credit}] \
+  [lrange $fabric_data $half end]]
 set fabric_north [lmap name $fabric_south {
   string map {fab_in_data fab_out_data fab_in_valid fab_out_valid fab_in_credit fab_out_credit} $name
 }]

@@ -174,6 +174,66 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 detailed_placement
+
+# slice clock branches
+# The tree builder balances a slice by the clock tree path of its view, which leaves out the registers
+# behind the slice's clock gates and put the slices' registers about 50 ps after the top's. Each slice's
+# clock pin is therefore taken off its leaf and driven from its tap by a buffer of its own, and delay
+# buffers are added to the branch until the slice's mean register arrival at SS, its pin's arrival plus
+# slice_register_insertion, lies within clock_tap_tolerance of the mean of the top's registers.
+set register_pins [concat {*}[dict values $tap_pins]]
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach {tap_x tap_net} $taps {
+    if {$best eq "" || abs($x - $tap_x) < $best_distance} {
+      set best $tap_net
+      set best_distance [expr {abs($x - $tap_x)}]
+    }
+  }
+  # the branch starts at the tap buffer's own output, ahead of the tap's delay buffers
+  set tap [$block findInst [string map {_net {}} [$best getName]]]
+  set branch_y [expr {$y < $spine_y ? $spine_y - [ord::microns_to_dbu 2.0] : $spine_y + [ord::microns_to_dbu 2.0]}]
+  set name clock_slice_[llength $branches]
+  $pin disconnect
+  set net [clock_buffer $name $clock_tree_buffer $x $branch_y [[$tap findITerm Y] getNet]]
+  $pin connect $net
+  lappend branches [list $inst $name]
+}
+detailed_placement
+
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set target [mean_arrival $register_pins]
+  set early {}
+  set figures {}
+  foreach branch $branches {
+    lassign $branch inst name
+    set net [[$inst findITerm clk] getNet]
+    set arrival [expr {[mean_arrival [list [get_pins "[$inst getName]/clk"]]] + $slice_register_insertion}]
+    lappend figures [format {%s %.1f} [$inst getName] $arrival]
+    if {$target - $arrival > $clock_tap_tolerance} {
+      lappend early $net
+    }
+  }
+  puts "clock slices, round $round: top registers [format %.1f $target], slice registers $figures"
+  if {![llength $early]} {
+    break
+  }
+  foreach net $early {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name [$net getName]_delay -net_name [$net getName]_delay
+  }
+}
+detailed_placement
 report_clock_skew -include_internal_latency
 
 # timing repair
