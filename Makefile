@@ -187,17 +187,29 @@ design:
 
 # whole sign-off runs, the slice first, since the top needs its pass; the top is built on the views of
 # the routed slice
-signoff: signoff-slice
-	$(MAKE) signoff-top VARIANT=full SLICE_VIEW_STAGE=7_eco
-	$(MAKE) signoff-top VARIANT=reduced SLICE_VIEW_STAGE=7_eco
-	$(MAKE) flat-timing VARIANT=full
-	$(MAKE) flat-timing VARIANT=reduced
+# every step runs, and the last line counts them
+SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco \
+  signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
+  flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced
 
+signoff:
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  set -- $$(echo $$step | tr : ' '); \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$1 $$2 SLICE_VIEW_STAGE=7_eco; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# RECORD=--record renews runs/signoff.csv, which is then committed
+RECORD ?=
 signoff-slice: $(SLICE_OUT)/7_eco.gds
-	signoff run signoff/cfr_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/cfr_slice
+	signoff run signoff/cfr_slice.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/cfr_slice $(RECORD)
 
 signoff-top: $(TOP_LAYOUT)/6_final.gds
-	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
+	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT) $(RECORD)
 
 bench: bench-slice bench-top
 
@@ -239,16 +251,43 @@ xcheck:
 # scan shift through every chain of the placed slice, on the kit's cell models
 STDCELL_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-SCAN_SLICE_NETLIST ?= $(SLICE_OUT)/3_place.v
-SCAN_SLICE_OUT := $(VERIF_OUT)/scan/cfr_slice
+# of the placed slice in CI, of the routed one (7_eco) in make signoff
+SCAN_SLICE_STAGE ?= 3_place
+SCAN_SLICE_NETLIST := $(SLICE_OUT)/$(SCAN_SLICE_STAGE).v
+SCAN_SLICE_OUT := $(VERIF_OUT)/scan/cfr_slice-$(SCAN_SLICE_STAGE)
 
 .PHONY: scan-shift-slice
-scan-shift-slice: $(SLICE_OUT)/3_place.odb
+scan-shift-slice: $(SLICE_OUT)/$(SCAN_SLICE_STAGE).odb
 	python3 scripts/scan_shift.py $(SCAN_SLICE_NETLIST) --top cfr_slice --chains 4 --out $(SCAN_SLICE_OUT)
 	$(SIM) $(SIM_OPTIONS) $(STDCELL_MODELS) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
 	  $(SCAN_SLICE_OUT)/netlist.v tb/scan/cfr_slice_scan_tb.sv $$(cat $(SCAN_SLICE_OUT)/chains.args) \
 	  > $(SCAN_SLICE_OUT)/shift.log 2>&1 || (tail -20 $(SCAN_SLICE_OUT)/shift.log; exit 1)
 	tail -1 $(SCAN_SLICE_OUT)/shift.log
+
+# scan shift through the top's eighteen chains on the routed netlists, the slices' own chains included
+SCAN_TOP_NETLIST ?= $(TOP_LAYOUT)/6_final.v
+SCAN_TOP_SLICE_NETLIST ?= $(SLICE_OUT)/7_eco.v
+SCAN_TOP_OUT = $(VERIF_OUT)/scan/ofdm_cfr-$(VARIANT)
+SCAN_TOP_FILES := $(STDCELL_MODELS) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+
+.PHONY: scan-shift-top scan-shift-top-demo
+scan-shift-top: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.odb
+	python3 scripts/scan_shift.py $(SCAN_TOP_NETLIST) --top ofdm_cfr --chains 18 \
+	  --block cfr_slice=$(SCAN_TOP_SLICE_NETLIST) --out $(SCAN_TOP_OUT)
+	$(SIM) $(SIM_OPTIONS) $(SCAN_TOP_FILES) $(SCAN_TOP_OUT)/netlist.v tb/scan/ofdm_cfr_scan_tb.sv \
+	  $$(cat $(SCAN_TOP_OUT)/chains.args) > $(SCAN_TOP_OUT)/shift.log 2>&1 || (tail -20 $(SCAN_TOP_OUT)/shift.log; exit 1)
+	tail -1 $(SCAN_TOP_OUT)/shift.log
+
+# the same shift with scan_in[4] and scan_in[10] swapped, two chains of equal length and inversion, which
+# only their different patterns tell apart; it must fail
+scan-shift-top-demo: scan-shift-top
+	mkdir -p $(SCAN_TOP_OUT)-swapped
+	sed 's/(scan_in\[4\])/(scan_in[10])/; t; s/(scan_in\[10\])/(scan_in[4])/' $(SCAN_TOP_OUT)/netlist.v \
+	  > $(SCAN_TOP_OUT)-swapped/netlist.v
+	if $(SIM) $(SIM_OPTIONS) $(SCAN_TOP_FILES) $(SCAN_TOP_OUT)-swapped/netlist.v tb/scan/ofdm_cfr_scan_tb.sv \
+	  $$(cat $(SCAN_TOP_OUT)/chains.args) > $(SCAN_TOP_OUT)-swapped/shift.log 2>&1; then \
+	  echo "the scan shift simulation passed with two scan inputs swapped"; exit 1; fi
+	grep "SCAN FAIL" $(SCAN_TOP_OUT)-swapped/shift.log
 
 # flat timing of the block across the slice boundary, from the sign-off runs' netlists and parasitics,
 # one session for each mode and corner
@@ -267,5 +306,39 @@ flat-timing:
 	    FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$2.spef \
 	    FLOW_THREADS=$(PNR_THREADS) $(PNR) flow/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep "^flat" $$log || { echo "flat timing $$run did not finish"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# clock insertion and skew of each level, from the sign-off runs' netlists and parasitics, one session for
+# each mode and corner; the top adds the slice's mean register insertion from the slice's own report
+CLOCK_RUNS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+CLOCK_SLICE := $(SIGNOFF_OUT)/cfr_slice
+CLOCK_TOP = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
+
+.PHONY: clock-report clock-report-slice clock-report-top
+clock-report: clock-report-slice clock-report-top
+
+clock-report-slice:
+	failed=0; \
+	for run in $(CLOCK_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  log=$(CLOCK_SLICE)/clock_$$1_$$2.log; \
+	  CLOCK_LEVEL=cfr_slice CLOCK_MODE=$$1 CLOCK_CORNER=$$2 CLOCK_REPORT=$(CLOCK_SLICE)/clock_$$1_$$2.rpt \
+	    CLOCK_NETLIST=$(CLOCK_SLICE)/layout/final.v CLOCK_SPEF=$(CLOCK_SLICE)/parasitics/$$2.spef \
+	    FLOW_THREADS=$(PNR_THREADS) $(PNR) flow/clock_report.tcl > $$log 2>&1 || failed=1; \
+	  grep "^clock " $$log || { echo "clock report $$run did not finish"; grep "Error" $$log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+clock-report-top: clock-report-slice
+	failed=0; \
+	for run in $(CLOCK_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  log=$(CLOCK_TOP)/clock_$$1_$$2.log; \
+	  CLOCK_LEVEL=ofdm_cfr CLOCK_MODE=$$1 CLOCK_CORNER=$$2 CLOCK_REPORT=$(CLOCK_TOP)/clock_$$1_$$2.rpt \
+	    CLOCK_NETLIST=$(CLOCK_TOP)/layout/final.v CLOCK_SPEF=$(CLOCK_TOP)/parasitics/$$2.spef \
+	    CLOCK_BLOCK_LIBS=$(SLICE_OUT)/views/cfr_slice_$$2.lib CLOCK_SLICE_REPORT=$(CLOCK_SLICE)/clock_$$1_$$2.rpt \
+	    FLOW_THREADS=$(PNR_THREADS) $(PNR) flow/clock_report.tcl > $$log 2>&1 || failed=1; \
+	  grep "^clock " $$log || { echo "clock report $$run did not finish"; grep "Error" $$log; failed=1; }; \
 	done; \
 	test $$failed -eq 0
