@@ -26,7 +26,7 @@ module ofdm_cfr_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int APB_ACCESS_CYCLES = 10;
 
-  // the pclk side sees the core reset 5 clk cycles after the pin, through its own two-stage synchronizer, so a
+  // the pclk side sees the core reset 6 clk cycles after the pin, through its own two-stage synchronizer, so a
   // completion already under way can still show for 4 pclk periods after the pin falls
   localparam real CORE_RESET_PREADY_NS = 40.0;
 
