@@ -35,9 +35,9 @@ set tap_distance 25
 # power
 set rail_width 0.018
 # bumps of each supply on a 40 um grid, VSS at (20 + 40i, 20 + 40j) um and VDD 20 um further in x and y,
-# so the M8 and M9 straps of VSS are centred at 18 um and those of VDD at 22 um modulo 20 um; the offset
+# so the M8 and M9 straps of VSS are centred at 8 um and those of VDD at 12 um modulo 10 um; the offset
 # counts from the core's corner to the first strap's centre
-set bump_strap_offset 16.92
+set bump_strap_offset 6.92
 
 # asynchronous inputs and the clocks of their synchronizers
 set async_inputs {rst_n clk presetn pclk}

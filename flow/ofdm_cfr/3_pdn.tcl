@@ -16,9 +16,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
 # each bump's pad lands on one M9 strap of its own net, VSS on the straps 2 um before and VDD 2 um after
-# every multiple of 20 um, and the M8 straps cross under the pads in the same way
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset $bump_strap_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset $bump_strap_offset
+# every multiple of 10 um, and the M8 straps cross under the pads in the same way. The straps are as wide
+# as the layers allow and twice as dense as the bumps, because the current runs laterally to the die's
+# edges, where each net's nearest bumps stand up to 44 um away.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.0 -offset $bump_strap_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.0 -offset $bump_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
