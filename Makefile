@@ -190,7 +190,8 @@ design:
 # every step runs, and the last line counts them
 SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco \
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
-  flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced
+  flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
+  ir-top:VARIANT=full ir-top:VARIANT=reduced
 
 signoff:
 	passed=0; failed=0; \
@@ -308,6 +309,17 @@ flat-timing:
 	  grep "^flat" $$log || { echo "flat timing $$run did not finish"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
+
+# static IR drop of the top's grid, each slice's current spread over its M5 straps
+IR_TOP_HEIGHT = $(if $(filter reduced,$(VARIANT)),$(shell awk 'BEGIN { print $(word 2,$(TOP_OUTLINE)) - $(word 3,$(TOP_OUTLINE)) }'),$(word 2,$(TOP_OUTLINE)))
+IR_TOP_OUT = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
+
+.PHONY: ir-top
+ir-top:
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/ir_grid.py $(TOP_LAYOUT)/6_final.def \
+	  --lef $(SLICE_OUT)/views/cfr_slice.lef --power $(IR_TOP_OUT)/power/instances.tsv \
+	  --slice-report $(SIGNOFF_OUT)/cfr_slice/report.json \
+	  --width $(word 1,$(TOP_OUTLINE)) --height $(IR_TOP_HEIGHT) --out $(IR_TOP_OUT)/ir_grid.rpt $(IR_OPTIONS)
 
 # clock insertion and skew of each level, from the sign-off runs' netlists and parasitics, one session for
 # each mode and corner; the top adds the slice's mean register insertion from the slice's own report
