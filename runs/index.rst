@@ -41,3 +41,9 @@ counts the slices as placed area.
    "`12 <12-top-first-signoff.rst>`__", "top", "16", "full, scan enable fix", "+47.2 so", "0", "+16.1 so", "0", "0", "n/a", "84%"
    "`12 <12-top-first-signoff.rst>`__", "top", "16", "reduced, final", "-47.3 so", "-0.13 so", "+13.4 so", "0", "0", "n/a", "88%"
    "`13 <13-flat-timing.rst>`__", "block", "16", "flat, full", "+22.9", "0", "+10.4 FF", "n/a", "n/a", "n/a", "n/a"
+   "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "top", "16", "route full, slice branches", "+50.9", "0", "+15.1", "0", "0", "n/a", "84%"
+   "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "top", "16", "partial sign-off full", "+31.4 so", "0", "+15.5 so", "0", "0", "n/a", "84%"
+   "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "top", "16", "route reduced", "+31.4", "0", "+13.7", "0", "0", "n/a", "88%"
+   "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "top", "16", "partial sign-off reduced", "+28.4 so", "0", "+12.7 so", "0", "0", "n/a", "88%"
+   "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "block", "16", "flat, both outlines", "+22.9", "0", "+10.4 FF", "n/a", "n/a", "n/a", "n/a"
+   "`15 <15-own-checks.rst>`__", "top", "16", "route full, 2 um straps", "+50.0", "0", "+13.6", "0", "0", "n/a", "84%"
