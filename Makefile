@@ -104,8 +104,10 @@ equiv-slice: $(SLICE_OUT)/3_place.odb
 early-slice: $(SLICE_OUT)/3_place.odb
 	signoff run signoff/cfr_slice.toml -D build=$(BUILD) --early $(SLICE_OUT)/3_place.def --out $(SIGNOFF_OUT)/cfr_slice.early
 
-check-slice: $(SLICE_OUT)/3_place.odb
-	python3 scripts/check_floorplan.py cfr_slice $(SLICE_OUT)/3_place.def --vars $(SLICE_VARS)
+# of the placed slice in CI, of the routed one (7_eco) in make signoff
+SLICE_CHECK_STAGE ?= 3_place
+check-slice: $(SLICE_OUT)/$(SLICE_CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py cfr_slice $(SLICE_OUT)/$(SLICE_CHECK_STAGE).def --vars $(SLICE_VARS)
 
 # synthesis of the top, with the slice as a black box timed by its view
 $(TOP_OUT)/1_synth.v: $(TOP_RTL) constraints/ofdm_cfr.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(wildcard $(SLICE_OUT)/views/cfr_slice_SS.lib)
@@ -149,10 +151,11 @@ image-top: $(TOP_LAYOUT)/$(IMAGE_STAGE).odb
 	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_OUT)/views/cfr_slice.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP_LAYOUT)/logs/image.log 2>&1
 
-check-top: $(TOP_LAYOUT)/3_place.odb
-	python3 scripts/check_floorplan.py ofdm_cfr $(TOP_LAYOUT)/3_place.def --vars $(TOP_VARS) --variant $(VARIANT) \
+TOP_CHECK_STAGE ?= 3_place
+check-top: $(TOP_LAYOUT)/$(TOP_CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py ofdm_cfr $(TOP_LAYOUT)/$(TOP_CHECK_STAGE).def --vars $(TOP_VARS) --variant $(VARIANT) \
 	  --lef $(SLICE_OUT)/views/cfr_slice.lef $(if $(TOP_OUTLINE),--outline "$(TOP_OUTLINE)") \
-	  $(if $(filter reduced,$(VARIANT)),--compare $(BUILD)/ofdm_cfr-full/3_place.def)
+	  $(if $(filter reduced,$(VARIANT)),--compare $(BUILD)/ofdm_cfr-full/$(TOP_CHECK_STAGE).def)
 
 early-top: $(TOP_LAYOUT)/3_place.odb
 	signoff run signoff/ofdm_cfr.toml -D variant=$(VARIANT) -D build=$(BUILD) --early $(TOP_LAYOUT)/3_place.def \
@@ -177,7 +180,8 @@ check-model:
 design-files:
 	python3 scripts/design_files.py
 
-vt-mix: $(SLICE_OUT)/1_synth.v
+VT_NETLIST ?= $(SLICE_OUT)/1_synth.v
+vt-mix: $(VT_NETLIST)
 	python3 scripts/vt_mix.py $<
 
 # sign-off checks on the sources
@@ -188,7 +192,9 @@ design:
 # whole sign-off runs, the slice first, since the top needs its pass; the top is built on the views of
 # the routed slice
 # every step runs, and the last line counts them
-SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco \
+SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco check-slice:SLICE_CHECK_STAGE=7_eco \
+  vt-mix:VT_NETLIST=$(SLICE_OUT)/7_eco.v vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-full/6_final.v \
+  check-top:VARIANT=full:TOP_CHECK_STAGE=6_final check-top:VARIANT=reduced:TOP_CHECK_STAGE=6_final \
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
   ir-top:VARIANT=full ir-top:VARIANT=reduced
@@ -198,7 +204,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  set -- $$(echo $$step | tr : ' '); \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$1 $$2 SLICE_VIEW_STAGE=7_eco; then \
+	  if $(MAKE) --no-print-directory "$$@" SLICE_VIEW_STAGE=7_eco; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
