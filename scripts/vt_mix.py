@@ -15,7 +15,9 @@ def main():
     parser.add_argument("--slvt-max-pct", type=float, default=35.0)
     arguments = parser.parse_args()
     text = open(arguments.netlist).read()
-    counts = Counter(FLAVOURS[end] for end in re.findall(r"^\s*\w+_ASAP7_75t_(R|L|SL|SRAM)\s", text, re.M))
+    # fillers, decaps and taps carry no logic and would dilute the share in a routed netlist
+    cells = re.findall(r"^\s*(\w+)_ASAP7_75t_(R|L|SL|SRAM)\s", text, re.M)
+    counts = Counter(FLAVOURS[end] for base, end in cells if not re.match(r"(FILLER|DECAP|TAPCELL)", base))
     total = sum(counts.values())
     if not total:
         print(f"{arguments.netlist}: no ASAP7 cells found")
