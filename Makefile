@@ -110,9 +110,9 @@ check-slice: $(SLICE_OUT)/$(SLICE_CHECK_STAGE).odb
 	python3 scripts/check_floorplan.py cfr_slice $(SLICE_OUT)/$(SLICE_CHECK_STAGE).def --vars $(SLICE_VARS)
 
 # synthesis of the top, with the slice as a black box timed by its view
-$(TOP_OUT)/1_synth.v: $(TOP_RTL) constraints/ofdm_cfr.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(wildcard $(SLICE_OUT)/views/cfr_slice_SS.lib)
+$(TOP_OUT)/1_synth.v: $(TOP_RTL) constraints/ofdm_cfr.func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_OUT)/views/cfr_slice_SS.lib
 	mkdir -p $(TOP_OUT)/logs
-	$(SYNTH_ENV) SYNTH_BLACKBOXES=cfr_slice SYNTH_EXTRA_LIBS="$(wildcard $(SLICE_OUT)/views/cfr_slice_SS.lib)" \
+	$(SYNTH_ENV) SYNTH_BLACKBOXES=cfr_slice SYNTH_EXTRA_LIBS="$(SLICE_OUT)/views/cfr_slice_SS.lib" \
 	  $(SYNTH) $(SYNTH_SCRIPT) ofdm_cfr $(TOP_OUT) constraints/ofdm_cfr.func.sdc $(TOP_RTL) \
 	  > $(TOP_OUT)/logs/1_synth.log 2>&1
 	python3 scripts/vt_mix.py $@ | tee $(TOP_OUT)/logs/vt_mix.log

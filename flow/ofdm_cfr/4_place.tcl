@@ -20,16 +20,17 @@ global_placement -timing_driven -density $place_density
 # scan chains of the top's own flops
 source $flow_dir/scan_stitch.tcl
 
-# scan enable tree
-# scan_en is held constant in both modes, and the timer gives a constant net no real slew, so its tree
-# to every scan flop is repaired with the case analysis lifted and the SDC read again afterwards.
+# scan enable and scan mode trees
+# scan_en and scan_mode are held constant in both modes, and the timer gives a constant net no real
+# slew, so their trees are repaired with the case analysis lifted and the SDC read again afterwards.
 foreach mode {shift func} {
   set_mode $mode
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 estimate_parasitics -placement
 repair_design -slew_margin $scan_enable_slew_margin
 keep_buffer_tree scan_en
+keep_buffer_tree scan_mode
 read_constraints
 
 # legal placement

@@ -28,7 +28,7 @@ report_tns
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $router_iterations
 
-# scan enable slew on the routed wires
+# scan enable and scan mode slew on the routed wires
 # The tree was built on estimated wires, so it is repaired again on the extracted ones, with the case
 # analysis lifted as at placement. Placement kept its cells from the sizing of later stages, and this
 # repair may resize them.
@@ -39,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach mode {shift func} {
   set_mode $mode
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 global_route -start_incremental
