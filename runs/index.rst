@@ -47,3 +47,8 @@ counts the slices as placed area.
    "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "top", "16", "partial sign-off reduced", "+28.4 so", "0", "+12.7 so", "0", "0", "n/a", "88%"
    "`14 <14-top-rtl-and-floorplan-fixes.rst>`__", "block", "16", "flat, both outlines", "+22.9", "0", "+10.4 FF", "n/a", "n/a", "n/a", "n/a"
    "`15 <15-own-checks.rst>`__", "top", "16", "route full, 2 um straps", "+50.0", "0", "+13.6", "0", "0", "n/a", "84%"
+   "`16 <16-first-clean-signoff.rst>`__", "slice", "16", "clean sign-off, PASS", "+23.4 so", "0", "+10.0 so", "0", "0", "39,049", "52.3%"
+   "`16 <16-first-clean-signoff.rst>`__", "top", "16", "clean sign-off full, OPEN", "+29.9 so", "0", "+11.8 so", "0", "0", "26,227", "83%"
+   "`16 <16-first-clean-signoff.rst>`__", "top", "16", "clean sign-off reduced, FAIL", "+36.5 so", "0", "+14.2 so", "0", "0", "n/a", "88%"
+   "`16 <16-first-clean-signoff.rst>`__", "top", "16", "partial full, both fixes", "+60.0 so", "0", "+13.4 so", "0", "0", "n/a", "84%"
+   "`16 <16-first-clean-signoff.rst>`__", "top", "16", "partial reduced, both fixes", "+34.7 so", "0", "+12.6 so", "0", "0", "n/a", "88%"
