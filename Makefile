@@ -132,6 +132,9 @@ $(foreach stage,$(TOP_STAGES),$(eval $(TOP_LAYOUT)/$(word 2,$(subst :, ,$(stage)
   ; mkdir -p $(TOP_LAYOUT)/logs && $$(TOP_ENV) $$(PNR) flow/ofdm_cfr/$(word 1,$(subst :, ,$(stage))).tcl > $(TOP_LAYOUT)/logs/$(word 1,$(subst :, ,$(stage))).log 2>&1 \
   || (tail -20 $(TOP_LAYOUT)/logs/$(word 1,$(subst :, ,$(stage))).log; exit 1)))
 
+# the route stage writes the netlist beside its database
+$(TOP_LAYOUT)/6_final.v: $(TOP_LAYOUT)/6_final.odb ;
+
 floorplan-top: $(TOP_LAYOUT)/2_1_floorplan.odb
 place-top: $(TOP_LAYOUT)/3_place.odb
 cts-top: $(TOP_LAYOUT)/4_cts.odb
@@ -193,8 +196,9 @@ design:
 # the routed slice
 # every step runs, and the last line counts them
 SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco check-slice:SLICE_CHECK_STAGE=7_eco \
-  vt-mix:VT_NETLIST=$(SLICE_OUT)/7_eco.v vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-full/6_final.v \
+  vt-mix:VT_NETLIST=$(SLICE_OUT)/7_eco.v \
   check-top:VARIANT=full:TOP_CHECK_STAGE=6_final check-top:VARIANT=reduced:TOP_CHECK_STAGE=6_final \
+  vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-full/6_final.v \
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
   ir-top:VARIANT=full ir-top:VARIANT=reduced
