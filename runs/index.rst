@@ -9,6 +9,9 @@ record of each run that decided something is named in the first column. Figures 
 sign-off's own, from its extraction at every corner; the others are the flow's. Top utilization
 counts the slices as placed area.
 
+The RTL was frozen at commit d6a405e, after the changes that run 14 records. Later runs build the
+same RTL.
+
 .. csv-table::
    :header: "Run", "Level", "Width", "Stage", "WNS ps", "TNS ns", "Hold ps", "Overflow", "DRC", "Cells", "Util"
 
@@ -52,3 +55,7 @@ counts the slices as placed area.
    "`16 <16-first-clean-signoff.rst>`__", "top", "16", "clean sign-off reduced, FAIL", "+36.5 so", "0", "+14.2 so", "0", "0", "n/a", "88%"
    "`16 <16-first-clean-signoff.rst>`__", "top", "16", "partial full, both fixes", "+60.0 so", "0", "+13.4 so", "0", "0", "n/a", "84%"
    "`16 <16-first-clean-signoff.rst>`__", "top", "16", "partial reduced, both fixes", "+34.7 so", "0", "+12.6 so", "0", "0", "n/a", "88%"
+   "`17 <17-clean-signoff.rst>`__", "slice", "16", "clean sign-off, PASS", "+23.4 so", "0", "+10.0 so", "0", "0", "39,049", "52.3%"
+   "`17 <17-clean-signoff.rst>`__", "top", "16", "clean sign-off full, OPEN (ir)", "+60.0 so", "0", "+13.4 so", "0", "0", "27,685", "83%"
+   "`17 <17-clean-signoff.rst>`__", "top", "16", "clean sign-off reduced, OPEN (ir)", "+34.7 so", "0", "+12.6 so", "0", "0", "24,289", "88%"
+   "`17 <17-clean-signoff.rst>`__", "block", "16", "flat, full / reduced", "+14.1 / +22.9", "0", "+10.4 FF", "n/a", "n/a", "n/a", "n/a"
