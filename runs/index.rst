@@ -59,3 +59,6 @@ same RTL.
    "`17 <17-clean-signoff.rst>`__", "top", "16", "clean sign-off full, OPEN (ir)", "+60.0 so", "0", "+13.4 so", "0", "0", "27,685", "83%"
    "`17 <17-clean-signoff.rst>`__", "top", "16", "clean sign-off reduced, OPEN (ir)", "+34.7 so", "0", "+12.6 so", "0", "0", "24,289", "88%"
    "`17 <17-clean-signoff.rst>`__", "block", "16", "flat, full / reduced", "+14.1 / +22.9", "0", "+10.4 FF", "n/a", "n/a", "n/a", "n/a"
+   "`18 <18-clean-signoff-repeat.rst>`__", "slice", "16", "clean sign-off, PASS", "+23.4 so", "0", "+10.0 so", "0", "0", "39,049", "52.3%"
+   "`18 <18-clean-signoff-repeat.rst>`__", "top", "16", "clean sign-off full, OPEN (ir)", "+60.0 so", "0", "+13.4 so", "0", "0", "27,685", "83%"
+   "`18 <18-clean-signoff-repeat.rst>`__", "top", "16", "clean sign-off reduced, OPEN (ir)", "+34.7 so", "0", "+12.6 so", "0", "0", "24,289", "88%"
