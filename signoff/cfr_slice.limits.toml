@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"             # the outline at 53% utilization, fixed at RTL freeze
+max = 35030

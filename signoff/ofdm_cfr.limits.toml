@@ -82,3 +82,7 @@ max = 33000
 [[goal]]
 figure = "bench_symbol_cycles"      # FIGURE symbol_cycles: a slice's longest time on one symbol
 max = 35677                         # the shortest symbol period, 2,192 samples at 61.44 Msps
+
+[[goal]]
+figure = "die_area_um2"             # the full outline: four slices and three 12 um channels wide, two slices and the spine high
+max = 343820
