@@ -178,8 +178,8 @@ module cfr_clip_lane (
   logic [36:0] excess_rows [2][11];
   logic [36:0] excess_sum [2];
   logic [36:0] excess_carry [2];
-  logic [36:4] excess_sum_11 [2];
-  logic [36:6] excess_carry_11 [2];
+  logic [32:0] excess_sum_11 [2];
+  logic [30:0] excess_carry_11 [2];
   logic signed [15:0] component [2];
 
   assign factor_bits = {1'b0, factor_10, 1'b0};

@@ -44,11 +44,6 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode bypasses only the top's reset synchronizers, and the slice has none, so nothing inside reads it"
 
-# registers named apart
-[[retimed]]
-registers = ["u_engine.u_clip.u_lane0.excess_*", "u_engine.u_clip.u_lane1.excess_*"]
-reason = "excess_sum_11 and excess_carry_11 are arrays of vectors that start at bit 4 and bit 6; the RTL reader numbers their bits from 0 while the netlist keeps the RTL's numbers, so the bits cannot be paired by name. the flow's equivalence check proves the placed netlist equal to the RTL (make equiv-slice)"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
