@@ -30,7 +30,8 @@ TOP_ENV = FLOW_LEVEL=ofdm_cfr FLOW_RESULTS=$(TOP_LAYOUT) FLOW_VARS=$(TOP_VARS) F
   FLOW_OUTLINE="$(TOP_OUTLINE)" \
   FLOW_NETLIST=$(TOP_OUT)/1_synth.v \
   FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/ofdm_cfr.func.sdc FLOW_SHIFT_SDC=constraints/ofdm_cfr.shift.sdc \
-  FLOW_BLOCK_VIEWS="$(SLICE_OUT)/views/cfr_slice.lef $(SLICE_OUT)/views/cfr_slice_SS.lib"
+  FLOW_BLOCK_VIEWS="$(SLICE_OUT)/views/cfr_slice.lef $(SLICE_OUT)/views/cfr_slice_SS.lib" \
+  FLOW_SCAN_ORDER=$(TOP_SCAN_ORDER)
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice image-slice equiv-slice early-slice check-slice \
   views-slice synth-top floorplan-top place-top cts-top route-top gds-top image-top early-top check-top signoff signoff-slice signoff-top \
@@ -127,6 +128,14 @@ $(TOP_LAYOUT)/2_3_pdn.odb: $(TOP_LAYOUT)/2_2_scan.odb flow/ofdm_cfr/3_pdn.tcl
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_3_pdn.odb flow/ofdm_cfr/4_place.tcl flow/scan_stitch.tcl constraints/ofdm_cfr.func.sdc
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/ofdm_cfr/5_cts.tcl
 $(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/4_cts.odb flow/ofdm_cfr/6_route.tcl
+
+# the reduced outline is a late change of the full one and keeps its scan chains
+ifeq ($(VARIANT),reduced)
+TOP_SCAN_ORDER := $(BUILD)/ofdm_cfr-full/scan_order.tsv
+$(TOP_LAYOUT)/3_place.odb: $(TOP_SCAN_ORDER)
+$(TOP_SCAN_ORDER):
+	$(MAKE) --no-print-directory VARIANT=full place-top
+endif
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_LAYOUT)/$(word 2,$(subst :, ,$(stage))).odb: \
   ; mkdir -p $(TOP_LAYOUT)/logs && $$(TOP_ENV) $$(PNR) flow/ofdm_cfr/$(word 1,$(subst :, ,$(stage))).tcl > $(TOP_LAYOUT)/logs/$(word 1,$(subst :, ,$(stage))).log 2>&1 \

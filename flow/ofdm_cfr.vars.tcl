@@ -79,6 +79,11 @@ set hold_margin 10
 # own clock report read flat
 set slice_register_insertion 306.0
 
+# repairs
+# The reduced outline is a late change that keeps the full outline's logic: its repairs size and buffer,
+# but rebuild no cone and swap no pin.
+set repair_setup_options [expr {$::env(FLOW_VARIANT) eq "reduced" ? "-skip_pin_swap" : ""}]
+
 # routing stage
 set setup_margin 20
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

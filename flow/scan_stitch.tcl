@@ -39,6 +39,19 @@ foreach inst [$block getInsts] {
 # scan_strip um, snaking in x, so that no chain changes clock and every link is short. With scan_fold a
 # band is walked east along its upper half and back west along its lower half, so that the chain starts
 # and ends beside the west pins.
+# a late change of outline keeps the chains of the layout that it starts from, so that the netlist and
+# the test patterns stay as they were: FLOW_SCAN_ORDER names that layout's order file
+set kept_order {}
+if {[info exists ::env(FLOW_SCAN_ORDER)] && $::env(FLOW_SCAN_ORDER) ne ""} {
+  set channel [open $::env(FLOW_SCAN_ORDER)]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] kept_chain kept_inst
+    dict lappend kept_order $kept_chain $kept_inst
+  }
+  close $channel
+}
+set order_file [open $results/scan_order.tsv w]
+
 set chain $scan_first_chain
 foreach {clock count} $scan_chain_clocks {
   if {![dict exists $flops $clock]} {
@@ -61,10 +74,18 @@ foreach {clock count} $scan_chain_clocks {
       lappend order [list $inst $row $key]
     }
     set order [lsort -integer -index 1 [lsort -real -index 2 $order]]
+    if {[dict size $kept_order]} {
+      set names [lmap entry $order {[lindex $entry 0] getName}]
+      if {![dict exists $kept_order $chain] || [lsort [dict get $kept_order $chain]] ne [lsort $names]} {
+        error "scan: chain $chain has other flops than in $::env(FLOW_SCAN_ORDER)"
+      }
+      set order [lmap name [dict get $kept_order $chain] {list [$block findInst $name]}]
+    }
 
     set from [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach entry $order {
       set inst [lindex $entry 0]
+      puts $order_file "$chain\t[$inst getName]"
       [$inst findITerm SI] connect $from
       set from [[$inst findITerm QN] getNet]
       if {$from eq "NULL"} {
@@ -92,6 +113,7 @@ foreach {clock count} $scan_chain_clocks {
     incr chain
   }
 }
+close $order_file
 
 # tie cells left without a load
 foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-include = ["signoff/ofdm_cfr.limits.toml", "signoff/ofdm_cfr.bumps.$variant.toml"]
+include = ["signoff/ofdm_cfr.limits.toml", "signoff/ofdm_cfr.$variant.toml", "signoff/ofdm_cfr.bumps.$variant.toml"]
 name = "ofdm_cfr-$variant"
 design = "design.json"
 patience = 3

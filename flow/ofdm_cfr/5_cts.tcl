@@ -241,7 +241,7 @@ report_clock_skew -include_internal_latency
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

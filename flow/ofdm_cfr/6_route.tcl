@@ -15,7 +15,7 @@ report_worst_slack -min
 
 # repair on global routes
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
