@@ -361,14 +361,14 @@ clock-report-slice:
 	done; \
 	test $$failed -eq 0
 
-clock-report-top: clock-report-slice
+clock-report-top:
 	failed=0; \
 	for run in $(CLOCK_RUNS); do \
 	  set -- $$(echo $$run | tr : ' '); \
 	  log=$(CLOCK_TOP)/clock_$$1_$$2.log; \
 	  CLOCK_LEVEL=ofdm_cfr CLOCK_MODE=$$1 CLOCK_CORNER=$$2 CLOCK_REPORT=$(CLOCK_TOP)/clock_$$1_$$2.rpt \
 	    CLOCK_NETLIST=$(CLOCK_TOP)/layout/final.v CLOCK_SPEF=$(CLOCK_TOP)/parasitics/$$2.spef \
-	    CLOCK_BLOCK_LIBS=$(SLICE_OUT)/views/cfr_slice_$$2.lib CLOCK_SLICE_REPORT=$(CLOCK_SLICE)/clock_$$1_$$2.rpt \
+	    CLOCK_SLICE_NETLIST=$(CLOCK_SLICE)/layout/final.v CLOCK_SLICE_SPEF=$(CLOCK_SLICE)/parasitics/$$2.spef \
 	    FLOW_THREADS=$(PNR_THREADS) $(PNR) flow/clock_report.tcl > $$log 2>&1 || failed=1; \
 	  grep "^clock " $$log || { echo "clock report $$run did not finish"; grep "Error" $$log; failed=1; }; \
 	done; \

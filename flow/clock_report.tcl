@@ -5,49 +5,21 @@ set corner $::env(CLOCK_CORNER)
 set netlist $::env(CLOCK_NETLIST)
 set spef $::env(CLOCK_SPEF)
 set report $::env(CLOCK_REPORT)
-set block_libs [expr {[info exists ::env(CLOCK_BLOCK_LIBS)] ? $::env(CLOCK_BLOCK_LIBS) : ""}]
+set slice_netlist [expr {[info exists ::env(CLOCK_SLICE_NETLIST)] ? $::env(CLOCK_SLICE_NETLIST) : ""}]
+set slice_spef [expr {[info exists ::env(CLOCK_SLICE_SPEF)] ? $::env(CLOCK_SLICE_SPEF) : ""}]
 set_thread_count $::env(FLOW_THREADS)
 
 # inputs
 set sdc constraints/$level.$mode.sdc
-foreach file [list $netlist $spef $sdc {*}$block_libs] {
+if {($slice_netlist eq "") != ($slice_spef eq "")} {
+  error "clock report: a slice netlist needs its parasitics, and the reverse"
+}
+foreach file [list $netlist $spef $sdc {*}$slice_netlist {*}$slice_spef] {
   if {![file readable $file]} {
     error "clock report: missing input $file"
   }
 }
 file delete $report
-
-# internal insertion of the slices
-# The top sees a slice only at its clock pin, so the mean register insertion of the slice's own report at
-# the same mode and corner is added to the pin's arrival.
-set internal ""
-if {[info exists ::env(CLOCK_SLICE_INSERTION)] && $::env(CLOCK_SLICE_INSERTION) ne ""} {
-  set internal $::env(CLOCK_SLICE_INSERTION)
-  set internal_source "given"
-} elseif {[info exists ::env(CLOCK_SLICE_REPORT)] && $::env(CLOCK_SLICE_REPORT) ne ""} {
-  set slice_report $::env(CLOCK_SLICE_REPORT)
-  if {![file readable $slice_report]} {
-    error "clock report: missing input $slice_report"
-  }
-  set channel [open $slice_report]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line {^clock insertion and skew of (\S+), mode (\S+), corner (\S+)$} $text -> slice_level slice_mode slice_corner]} {
-    error "clock report: $slice_report is no clock report"
-  }
-  if {$slice_mode ne $mode || $slice_corner ne $corner} {
-    error "clock report: $slice_report is of mode $slice_mode and corner $slice_corner, not $mode and $corner"
-  }
-  set means [regexp -all -inline -line {^\S+: \d+ sinks, flip-flops \S+ (\S+) \S+ ps} $text]
-  if {[llength $means] != 2} {
-    error "clock report: $slice_report gives no mean flip-flop insertion of exactly one clock"
-  }
-  set internal [lindex $means 1]
-  set internal_source $slice_report
-}
-if {$internal ne "" && ![string is double -strict $internal]} {
-  error "clock report: slice internal insertion '$internal' is no number"
-}
 
 # libraries of one corner
 # Only one corner is loaded, because OpenSTA mixes the delays of several corners in one session.
@@ -59,17 +31,32 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-foreach lib $block_libs {
-  read_liberty $lib
-}
 
-# routed netlist, constraints with the tree built, parasitics
+# routed netlists, constraints with the tree built, parasitics
+# At the top the slices are read flat, each with its own parasitics, so that their registers are timed
+# under the top's tree as flat timing times them.
+if {$slice_netlist ne ""} {
+  read_verilog $slice_netlist
+}
 read_verilog $netlist
 link_design $level
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
+set slices {}
+if {$slice_netlist ne ""} {
+  set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+  set_timing_derate -early 0.90 -cell_delay $macros
+  set_timing_derate -late 1.10 -cell_delay $macros
+  foreach slice [get_cells -filter "ref_name == cfr_slice" *] {
+    read_spef -path [get_full_name $slice] $slice_spef
+    lappend slices [get_full_name $slice]
+  }
+  if {![llength $slices]} {
+    error "clock report: $netlist holds no slice"
+  }
+}
 
 # every driver in the clock network must have extracted parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -114,10 +101,11 @@ proc figures {values} {
 
 # sinks by kind
 # Buffers and inverters carry the tree. Clock gates are sinks, and the tree goes on behind them.
-set kinds {flip-flop {clock gate} SRAM slice other}
+# Sinks inside a slice are counted apart from the top's own.
+set kinds {flip-flop {clock gate} SRAM {slice flip-flop} {slice clock gate} {slice SRAM} other}
 set sinks {}
 foreach pin $network_pins {
-  if {[get_property $pin direction] ne "input"} {
+  if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
     continue
   }
   set cell [get_lib_cells -of_objects [get_property $pin instance]]
@@ -127,19 +115,23 @@ foreach pin $network_pins {
     set kind {clock gate}
   } elseif {[get_property $cell is_memory]} {
     set kind SRAM
-  } elseif {[get_property $cell is_macro]} {
-    set kind slice
   } elseif {[get_property $pin is_register_clock]} {
     set kind flip-flop
   } else {
     set kind other
+  }
+  foreach slice $slices {
+    if {[string first "$slice/" [get_full_name $pin]] == 0} {
+      set kind "slice $kind"
+      break
+    }
   }
   foreach clock [get_property $pin clocks] {
     dict lappend sinks [get_name $clock] [list $kind $pin]
   }
 }
 
-# every SRAM and slice takes a clock
+# every SRAM takes a clock
 set reached {}
 dict for {clock entries} $sinks {
   foreach entry $entries {
@@ -147,7 +139,7 @@ dict for {clock entries} $sinks {
   }
 }
 foreach cell [get_lib_cells */*] {
-  if {![get_property $cell is_memory] && ![get_property $cell is_macro]} {
+  if {![get_property $cell is_memory]} {
     continue
   }
   foreach instance [get_cells -quiet -hierarchical -filter "ref_name == [get_name $cell]" *] {
@@ -172,37 +164,37 @@ foreach clock [lsort [dict keys $sinks]] {
   set arrivals {}
   set named {}
   set all {}
-  set slice_pins {}
+  set slice_registers {}
   foreach entry [dict get $sinks $clock] {
     lassign $entry kind pin
     set time [expr {[rising_arrival $clock $pin] - $source_arrival}]
     dict lappend arrivals $kind $time
     dict lappend named $kind [list $time [get_full_name $pin]]
     lappend all $time
-    if {$kind eq "slice"} {
-      lappend slice_pins [get_full_name [get_property $pin instance]] $time
+    if {$kind eq "slice flip-flop"} {
+      dict lappend slice_registers [lindex [split [get_full_name $pin] /] 0] $time
     }
   }
 
   lappend lines ""
   lappend lines [format "clock %s, source %s, period %.1f ps" $clock [get_full_name $source] [get_property [get_clocks $clock] period]]
-  lappend lines [format "%-12s %6s %8s %8s %8s %8s" sinks count min mean max skew]
+  lappend lines [format "%-16s %6s %8s %8s %8s %8s" sinks count min mean max skew]
   set figures {}
   foreach kind $kinds {
     set values [expr {[dict exists $arrivals $kind] ? [dict get $arrivals $kind] : {}}]
     dict set figures $kind [statistics $values]
-    if {$kind ne "other" || [llength $values]} {
-      lappend lines [format "%-12s %6s %8s %8s %8s %8s" $kind {*}[figures [dict get $figures $kind]]]
+    if {[llength $values] || $kind in {flip-flop {clock gate} SRAM}} {
+      lappend lines [format "%-16s %6s %8s %8s %8s %8s" $kind {*}[figures [dict get $figures $kind]]]
     }
   }
-  lappend lines [format "%-12s %6s %8s %8s %8s %8s" all {*}[figures [statistics $all]]]
+  lappend lines [format "%-16s %6s %8s %8s %8s %8s" all {*}[figures [statistics $all]]]
   lappend lines ""
   foreach kind $kinds {
     if {![dict exists $named $kind]} {
       continue
     }
     set pins [lsort -real -index 0 [dict get $named $kind]]
-    lappend lines [format "%-12s earliest %s %.1f ps, latest %s %.1f ps" $kind \
+    lappend lines [format "%-16s earliest %s %.1f ps, latest %s %.1f ps" $kind \
       [lindex $pins 0 1] [lindex $pins 0 0] [lindex $pins end 1] [lindex $pins end 0]]
   }
 
@@ -216,27 +208,26 @@ foreach clock [lsort [dict keys $sinks]] {
     $clock [llength $all] $minimum $mean $maximum $register_skew \
     [expr {$memory_skew eq "-" ? "none" : [format "%.1f ps" $memory_skew]}] $all_skew]
 
-  # top registers against the slices' registers
-  if {[llength $slice_pins]} {
-    if {$internal eq ""} {
-      error "clock report: $clock reaches slices, but no internal insertion of the slice is given"
-    }
+  # top registers against the slices' registers, both under the top's tree
+  if {[dict size $slice_registers]} {
     lappend lines ""
-    lappend lines [format "slice registers: pin arrival plus the slice's internal insertion of %.1f ps (%s)" $internal $internal_source]
-    lappend lines [format "%-24s %12s %12s" slice pin registers]
-    set slice_registers {}
-    foreach {name time} $slice_pins {
-      lappend lines [format "%-24s %12.1f %12.1f" $name $time [expr {$time + $internal}]]
-      lappend slice_registers [expr {$time + $internal}]
+    lappend lines [format "%-24s %6s %8s %8s %8s" slice registers min mean max]
+    dict for {name times} $slice_registers {
+      lappend lines [format "%-24s %6s %8s %8s %8s" $name {*}[lrange [figures [statistics $times]] 0 3]]
     }
-    set slice_mean [lindex [statistics $slice_registers] 2]
+    set slice_times [dict get $arrivals {slice flip-flop}]
+    set slice_mean [lindex [statistics $slice_times] 2]
     set offset [expr {$mean - $slice_mean}]
-    set flat_skew [lindex [statistics [concat [dict get $arrivals flip-flop] $slice_registers]] 4]
-    lappend lines [format "top flip-flops %.1f ps mean against slice registers %.1f ps mean: %+.1f ps, skew over both %.1f ps" \
+    set flat_skew [lindex [statistics [concat [dict get $arrivals flip-flop] $slice_times]] 4]
+    lappend lines [format "top flip-flops %.1f ps mean against slice flip-flops %.1f ps mean: %+.1f ps, skew over both %.1f ps" \
       $mean $slice_mean $offset $flat_skew]
     append summary [format ", top against slice registers %+.1f ps, skew over both %.1f ps" $offset $flat_skew]
+    set slices_reached 1
   }
   lappend summaries $summary
+}
+if {[llength $slices] && ![info exists slices_reached]} {
+  error "clock report: no clock reaches a flip-flop inside a slice"
 }
 set channel [open $report w]
 puts $channel [join [concat $lines {{}} $summaries] \n]
