@@ -10,8 +10,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_LEAK_PRICE := 0.04
 SYNTH_ENV = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
 
-# place and route
-PNR := laypnr -exit
+# place and route, with the procedures that hold the router's own commands
+PNR := FLOW_HOOKS=tools/pnr_hooks.tcl laypnr -exit
 
 # simulation
 SIM := poppy sim
