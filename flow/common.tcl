@@ -3,6 +3,7 @@ set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $::env(FLOW_VARS)
+source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $results
 
@@ -83,7 +84,7 @@ proc read_constraints {} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   # The platform's single signal value stands for all layers and misses the coupling that extraction
   # finds, so the extraction rules price every estimate and stay in force over the platform script.
-  set_extraction_rules_file -flow $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  price_estimates_by_extraction $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
   # The functional SDC leaves the scan inputs out, so the shift mode gets scenes of its own where a
   # level has scan inputs with a hold check of their own.
@@ -117,6 +118,19 @@ proc keep_buffer_tree {port} {
     }
   }
   puts "$port: $kept buffers kept"
+}
+
+# constraints of a timing view
+# write_timing_model would count the clock port's driving cell into every arc, and the level above would
+# then read hold from the view too optimistic, so the view is timed without the driving cells.
+proc read_view_constraints {file} {
+  set channel [open $::env(FLOW_SDC)]
+  set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell\y}]
+  close $channel
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  read_sdc $file
 }
 
 proc save_stage {name} {

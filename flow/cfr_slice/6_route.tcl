@@ -31,7 +31,7 @@ detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $router_itera
 # repair on extracted wires
 # Long nets from the buffer channels to the engine come out slower than their estimates, mostly on
 # M2 and M3 around the macro row, so setup and hold are repaired again on the routed wires.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+repair_on_routed_wires -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -hold_margin $hold_margin -route_args [list -droute_end_iter $router_iterations]
 
 # fill
@@ -44,9 +44,9 @@ save_stage 6_final
 write_verilog $results/6_final.v
 
 # timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-report_failing_paths -format tsv -max_count 50 -file $results/failing_paths.tsv
+write_failing_paths $results/failing_paths.tsv

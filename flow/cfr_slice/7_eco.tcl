@@ -8,7 +8,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # starting point
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -17,7 +17,7 @@ report_tns
 remove_fillers
 
 # markers left by the router
-finish_route
+clear_route_markers
 
 # scan enable slew on the routed wires
 # The tree was built on estimated wires, so it is repaired again on the extracted ones, with the case
@@ -36,12 +36,12 @@ global_route -end_incremental
 detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter $router_iterations
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 
 # setup and hold on the routed wires
 # Sign-off extracts and times the layout again in its own sessions, and read setup within 10 ps of this
 # flow on the first routed slice, so the ECO keeps that much in hand on both checks.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+repair_on_routed_wires -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -setup_margin $eco_margin -hold_margin $eco_margin -route_args [list -droute_end_iter $router_iterations]
 
 # fill
@@ -55,9 +55,9 @@ write_verilog $results/7_eco.v
 
 # result
 detailed_route -check_only -output_drc $results/eco_drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-report_failing_paths -format tsv -max_count 50 -file $results/failing_paths.tsv
+write_failing_paths $results/failing_paths.tsv

@@ -11,7 +11,7 @@ check_macros
 
 # port buffers
 # repairs would take out the buffers of ports whose paths have slack, so they are kept
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs
 
 # global placement

@@ -41,7 +41,7 @@ foreach mode {shift func} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en scan_mode}]
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 global_route -start_incremental
 repair_design -slew_margin 10
 detailed_placement
@@ -53,7 +53,7 @@ set_propagated_clock [all_clocks]
 # repair on extracted wires
 # Sign-off finds the mean clock arrival of the finished tree afresh, and read port paths up to 18 ps
 # worse than this flow on the first routed tops, so the repair keeps setup_margin in hand.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+repair_on_routed_wires -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -setup_margin $setup_margin -hold_margin $hold_margin -route_args [list -droute_end_iter $router_iterations]
 
 # fill
@@ -66,9 +66,9 @@ save_stage 6_final
 write_verilog $results/6_final.v
 
 # timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed_wires $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-report_failing_paths -format tsv -max_count 50 -file $results/failing_paths.tsv
+write_failing_paths $results/failing_paths.tsv
