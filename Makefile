@@ -210,7 +210,8 @@ SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco check-sli
   vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-full/6_final.v \
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
-  ir-top:VARIANT=full ir-top:VARIANT=reduced
+  ir-top:VARIANT=full ir-top:VARIANT=reduced ir-feed:VARIANT=full ir-feed:VARIANT=reduced \
+  vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo
 
 signoff:
 	passed=0; failed=0; \
@@ -346,6 +347,12 @@ CLOCK_RUNS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 CLOCK_SLICE := $(SIGNOFF_OUT)/cfr_slice
 CLOCK_TOP = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
 
+# where the sign-off's worst IR drop of the top is lost, traced through the currents that it wrote
+.PHONY: ir-feed
+ir-feed:
+	python3 scripts/ir_feed_report.py $(IR_TOP_OUT)/ir --def $(TOP_LAYOUT)/6_final.def --lef $(SLICE_OUT)/views/cfr_slice.lef \
+	  --slice-report $(SIGNOFF_OUT)/cfr_slice/report.json --out $(IR_TOP_OUT)/ir_feed.rpt
+
 .PHONY: clock-report clock-report-slice clock-report-top
 clock-report: clock-report-slice clock-report-top
 
@@ -373,3 +380,109 @@ clock-report-top:
 	  grep "^clock " $$log || { echo "clock report $$run did not finish"; grep "Error" $$log; failed=1; }; \
 	done; \
 	test $$failed -eq 0
+
+# hand-off views of a signed-off build, one folder for each level and outline
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/common.tcl $(wildcard flow/handoff/*.tcl) scripts/handoff_check.py
+
+.PHONY: handoff
+handoff: $(HANDOFF_OUT)/logs/cfr_slice/check.rpt $(HANDOFF_OUT)/logs/ofdm_cfr-full/check.rpt \
+  $(HANDOFF_OUT)/logs/ofdm_cfr-reduced/check.rpt
+
+# wires and abstract, a timing model a corner where the level has none yet, and for each mode and corner
+# the resolved constraints with their timing on the database, then the same timing read from the views
+HANDOFF_DIR = $(HANDOFF_OUT)/$(HANDOFF_NAME)
+HANDOFF_LOGS = $(HANDOFF_OUT)/logs/$(HANDOFF_NAME)
+HANDOFF_SESSION = $(HANDOFF_ENV) FLOW_RESULTS=$(HANDOFF_DIR) FLOW_THREADS=$(PNR_THREADS) HANDOFF_DB=$(HANDOFF_LAYOUT).odb \
+  HANDOFF_WORK=$(HANDOFF_LOGS) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+
+define handoff_views
+rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds
+cp $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v
+$(HANDOFF_SESSION) FLOW_CORNER=$(firstword $(HANDOFF_CORNERS)) $(PNR) flow/handoff/layout.tcl \
+  > $(HANDOFF_LOGS)/layout.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/layout.log; exit 1)
+for corner in $(HANDOFF_MODEL_CORNERS); do \
+  $(HANDOFF_SESSION) FLOW_CORNER=$$corner $(PNR) flow/handoff/views.tcl \
+    > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1); \
+done
+endef
+
+define handoff_check
+for mode in $(HANDOFF_MODES); do \
+  for corner in $(HANDOFF_CORNERS); do \
+    log=$(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; \
+    $(HANDOFF_SESSION) FLOW_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(HANDOFF_LEVEL).$$mode.sdc \
+      $(PNR) flow/handoff/constraints.tcl > $$log 2>&1 || (tail -20 $$log; exit 1); \
+    log=$(HANDOFF_LOGS)/check_$${mode}_$$corner.log; \
+    $(HANDOFF_SESSION) FLOW_CORNER=$$corner HANDOFF_MODE=$$mode $(PNR) flow/handoff/check.tcl > $$log 2>&1 \
+      || (tail -20 $$log; exit 1); \
+  done; \
+done
+python3 scripts/handoff_check.py $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --def $(HANDOFF_LAYOUT).def \
+  --netlist $(HANDOFF_LAYOUT).v --logs $(HANDOFF_LOGS) $(HANDOFF_CHECK_OPTIONS) > $(HANDOFF_LOGS)/check.log \
+  || (grep -e FAIL $(HANDOFF_LOGS)/check.log; exit 1)
+mv $(HANDOFF_LOGS)/check.log $@
+tail -1 $@
+endef
+
+# the slice's abstract and timing models are those that the tops were built on
+$(HANDOFF_OUT)/logs/cfr_slice/check.rpt: HANDOFF_NAME = cfr_slice
+$(HANDOFF_OUT)/logs/cfr_slice/check.rpt: HANDOFF_LEVEL = cfr_slice
+$(HANDOFF_OUT)/logs/cfr_slice/check.rpt: HANDOFF_LAYOUT = $(SLICE_OUT)/7_eco
+$(HANDOFF_OUT)/logs/cfr_slice/check.rpt: HANDOFF_MODEL_CORNERS =
+$(HANDOFF_OUT)/logs/cfr_slice/check.rpt: HANDOFF_ENV = FLOW_LEVEL=cfr_slice FLOW_VARS=$(SLICE_VARS) \
+  FLOW_SDC=constraints/cfr_slice.func.sdc
+$(HANDOFF_OUT)/logs/cfr_slice/check.rpt: $(addprefix $(SLICE_OUT)/,7_eco.odb 7_eco.def 7_eco.v 7_eco.gds views/cfr_slice_SS.lib) \
+  constraints/cfr_slice.func.sdc constraints/cfr_slice.shift.sdc $(SLICE_VARS) $(HANDOFF_SCRIPTS)
+	$(handoff_views)
+	cp $(SLICE_OUT)/views/cfr_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_OUT)/views/cfr_slice_$(corner).lib) $(HANDOFF_DIR)
+	$(handoff_check)
+
+# the tops, timed with the slice's models
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: HANDOFF_NAME = ofdm_cfr-$*
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: HANDOFF_LEVEL = ofdm_cfr
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: HANDOFF_LAYOUT = $(BUILD)/ofdm_cfr-$*/6_final
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: HANDOFF_MODEL_CORNERS = $(HANDOFF_CORNERS)
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: HANDOFF_ENV = FLOW_LEVEL=ofdm_cfr FLOW_VARS=$(TOP_VARS) FLOW_VARIANT=$* \
+  FLOW_SDC=constraints/ofdm_cfr.func.sdc HANDOFF_ABSTRACT=1 \
+  FLOW_BLOCK_VIEWS="$(HANDOFF_OUT)/cfr_slice/cfr_slice.lef $(HANDOFF_OUT)/cfr_slice/cfr_slice_SS.lib"
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: HANDOFF_CHECK_OPTIONS = --block-gds $(HANDOFF_OUT)/cfr_slice/cfr_slice.gds --clocks clk pclk
+$(HANDOFF_OUT)/logs/ofdm_cfr-%/check.rpt: $(BUILD)/ofdm_cfr-%/6_final.odb $(BUILD)/ofdm_cfr-%/6_final.def \
+  $(BUILD)/ofdm_cfr-%/6_final.v $(BUILD)/ofdm_cfr-%/6_final.gds $(HANDOFF_OUT)/logs/cfr_slice/check.rpt \
+  constraints/ofdm_cfr.func.sdc constraints/ofdm_cfr.shift.sdc $(TOP_VARS) $(HANDOFF_SCRIPTS)
+	$(handoff_views)
+	$(handoff_check)
+
+# the kept edges of both outlines' abstracts, as integration reads them
+.PHONY: compare-pins compare-pins-demo
+compare-pins: $(HANDOFF_OUT)/logs/ofdm_cfr-full/check.rpt $(HANDOFF_OUT)/logs/ofdm_cfr-reduced/check.rpt
+	python3 scripts/compare_lef_pins.py $(HANDOFF_OUT)/ofdm_cfr-full/ofdm_cfr.lef $(HANDOFF_OUT)/ofdm_cfr-reduced/ofdm_cfr.lef
+
+# the comparison must fail on an abstract whose first west data pin has moved by 0.2 um
+compare-pins-demo: $(HANDOFF_OUT)/logs/ofdm_cfr-reduced/check.rpt
+	line=$$(grep -n "PIN pc_data\[0\]$$" $(HANDOFF_OUT)/ofdm_cfr-reduced/ofdm_cfr.lef | cut -d: -f1); \
+	awk -v at=$$((line + 5)) 'NR == at { $$3 += 0.2; $$5 += 0.2 } { print }' $(HANDOFF_OUT)/ofdm_cfr-reduced/ofdm_cfr.lef \
+	  > $(HANDOFF_OUT)/logs/moved_pin.lef; \
+	if python3 scripts/compare_lef_pins.py $(HANDOFF_OUT)/ofdm_cfr-full/ofdm_cfr.lef $(HANDOFF_OUT)/logs/moved_pin.lef; then \
+	  echo "compare-pins-demo: a moved pin passed"; exit 1; fi
+
+# pin tables of both routed outlines for the integration notes
+doc/pins.rst: $(BUILD)/ofdm_cfr-full/6_final.odb $(BUILD)/ofdm_cfr-reduced/6_final.odb scripts/pin_table.py
+	python3 scripts/pin_table.py full=$(BUILD)/ofdm_cfr-full/6_final.def \
+	  reduced=$(BUILD)/ofdm_cfr-reduced/6_final.def --out $@
+
+# floorplan picture of the routed full outline for the README
+FLOORPLAN_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(SLICE_OUT)/views/cfr_slice.lef
+doc/images/top_full_floorplan.png: $(BUILD)/ofdm_cfr-full/6_final.odb flow/floorplan_image.tcl
+	IMAGE_DEF=$(BUILD)/ofdm_cfr-full/6_final.def IMAGE_PNG=$@ IMAGE_LEFS="$(FLOORPLAN_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/floorplan_image.tcl \
+	  > $(BUILD)/ofdm_cfr-full/logs/floorplan_image.log 2>&1
+
+.PHONY: pin-table image-floorplan
+pin-table: doc/pins.rst
+image-floorplan: doc/images/top_full_floorplan.png

@@ -23,6 +23,11 @@ NETS = ("VDD", "VSS")
 GRID_LAYERS = ("M1", "M2", "M5", "M6", "M7", "M8", "M9")
 ORIENTATIONS = {"N": (1, 1), "FS": (1, -1), "FN": (-1, 1), "S": (-1, -1)}
 
+# the sign-off's figures, in ohm a square and ohm a cut, so that both analyses read the same grid
+SHEET_OHMS = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6": 0.38, "M7": 0.401,
+              "M8": 0.401, "M9": 0.401}
+CUT_OHMS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2, "V8": 6.3}
+
 
 class InputError(Exception):
     pass
@@ -36,7 +41,7 @@ def section(lines, name):
     return " ".join(lines[start + 1:end])
 
 
-def technology(tech_lef, rc_file, rcx_file):
+def technology(tech_lef):
     """Sheet resistance of each metal and resistance of each cut, in ohm."""
     text = Path(tech_lef).read_text()
     order, widths = [], {}
@@ -48,34 +53,13 @@ def technology(tech_lef, rc_file, rcx_file):
         if kind and kind[1] == "ROUTING" and width:
             widths[name] = float(width[1])
 
-    rc = Path(rc_file).read_text()
-    per_um = {layer: 1e3 * float(value) for layer, value in re.findall(r"set_layer_rc -layer (\S+) -resistance (\S+)", rc)}
-    cuts = {layer: 1e3 * float(value) for layer, value in re.findall(r"set_layer_rc -via (\S+) -resistance (\S+)", rc)}
-    source = {layer: "platform RC" for layer in per_um}
-
-    # the extraction rules give the top metals the same figure (kohm per um at minimum width)
-    rules = Path(rcx_file).read_text()
-    for layer in GRID_LAYERS:
-        if layer in per_um:
-            continue
-        table = re.search(rf"^Metal {layer[1:]} RESOVER 0\s*\nDIST count \d+ width (\S+)\s*\n(.*)$", rules, re.M)
-        if not table:
-            raise InputError(f"no resistance for {layer} in {rc_file} or {rcx_file}")
-        per_um[layer] = 1e3 * float(table[2].split()[-1])
-        source[layer] = "extraction rules"
-
-    sheet = {}
+    sheet, per_um = {}, {}
     for layer in GRID_LAYERS:
         if layer not in widths:
             raise InputError(f"no minimum width of {layer} in {tech_lef}")
-        sheet[layer] = per_um[layer] * widths[layer]
-    checks = {}
-    for layer in ("M5", "M6", "M7"):
-        table = re.search(rf"^Metal {layer[1:]} RESOVER 0\s*\nDIST count \d+ width \S+\s*\n.* (\S+)$", rules, re.M)
-        if table:
-            checks[layer] = 1e3 * float(table[1]) / per_um[layer]
-    return {"order": order, "widths": widths, "per_um": per_um, "sheet": sheet, "cuts": cuts, "source": source,
-            "checks": checks}
+        sheet[layer] = SHEET_OHMS[layer]
+        per_um[layer] = sheet[layer] / widths[layer]
+    return {"order": order, "widths": widths, "per_um": per_um, "sheet": sheet, "cuts": dict(CUT_OHMS)}
 
 
 def read_def(path):
@@ -451,8 +435,6 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width, um")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
     parser.add_argument("--tech-lef", default=PLATFORM / "lef/asap7_tech_1x_201209.lef")
-    parser.add_argument("--rc", default=PLATFORM / "setRC.tcl")
-    parser.add_argument("--rcx", default=PLATFORM / "rcx_patterns.rules")
     parser.add_argument("--supply", type=float, default=0.7, help="supply voltage, V")
     parser.add_argument("--limit-pct", type=float, default=2.2)
     parser.add_argument("--out", type=Path, required=True, help="report file")
@@ -472,11 +454,10 @@ def main():
     options.out.unlink(missing_ok=True)
     try:
         started = time.time()
-        for path in (options.def_file, options.lef, options.power, options.slice_report,
-                     options.tech_lef, options.rc, options.rcx):
+        for path in (options.def_file, options.lef, options.power, options.slice_report, options.tech_lef):
             if not Path(path).is_file():
                 raise InputError(f"missing input {path}")
-        tech = technology(options.tech_lef, options.rc, options.rcx)
+        tech = technology(options.tech_lef)
         unit, die, row_height, vias, components, routes = read_def(options.def_file)
         if abs(die[2] / unit - options.width) > 0.01 or abs(die[3] / unit - options.height) > 0.01:
             raise InputError(f"the DEF's die is {die[2] / unit} x {die[3] / unit} um, "
@@ -584,13 +565,10 @@ def main():
         lines.append(f"{net:16} {nodes} nodes, {resistors} resistors, {grid.via_count} vias with {grid.cut_count} cuts"
                      f"{skipped}, {iterations} iterations to a relative residual of {options.tolerance:g}")
 
-    lines += ["", "resistance", f"{'layer':6} {'ohm/um':>8} {'width um':>9} {'ohm/sq':>8}  source"]
+    lines += ["", "resistance, as the sign-off takes it", f"{'layer':6} {'ohm/um':>8} {'width um':>9} {'ohm/sq':>8}"]
     for layer in GRID_LAYERS:
-        lines.append(f"{layer:6} {tech['per_um'][layer]:8.3f} {tech['widths'][layer]:9.3f} {tech['sheet'][layer]:8.4f}  "
-                     f"{tech['source'][layer]}")
+        lines.append(f"{layer:6} {tech['per_um'][layer]:8.3f} {tech['widths'][layer]:9.3f} {tech['sheet'][layer]:8.4f}")
     lines.append("cuts   " + ", ".join(f"{cut} {ohm:.1f}" for cut, ohm in sorted(tech["cuts"].items())) + " ohm each")
-    lines.append("extraction rules over platform RC: " +
-                 ", ".join(f"{layer} {ratio:.3f}" for layer, ratio in tech["checks"].items()))
     lines += ["", "model",
               "Every stripe and rail of the net on M1, M2 and M5 to M9 is a chain of resistors between the points "
               "where vias, bumps or other wires meet it. The slices' M5 straps come from the abstract and each slice's "
