@@ -80,9 +80,9 @@ set hold_margin 10
 set slice_register_insertion 306.0
 
 # repairs
-# The reduced outline is a late change that keeps the full outline's logic: its repairs size and buffer,
-# but rebuild no cone and swap no pin.
-set repair_setup_options [expr {$::env(FLOW_VARIANT) eq "reduced" ? "-skip_pin_swap" : ""}]
+# The reduced outline is a late change that must keep the full outline's logic, so in both outlines
+# setup repair sizes and buffers, but rebuilds no cone and swaps no pin.
+set repair_setup_options -skip_pin_swap
 
 # routing stage
 set setup_margin 20
