@@ -387,3 +387,206 @@ The link takes no reset, so neither ``rst_n`` nor ``presetn`` drops a flit or
 a credit. After power-up its valid and credit stages are unknown until the
 link's ends hold ``fab_in_valid`` and ``fab_out_credit`` low for at least three
 cycles. Its data outputs are unknown until the first flit has passed.
+
+Physical integration
+====================
+
+The block is handed over in two outlines of the same netlist, which differ only north of the slices
+(North strip below). Coordinates are in um from the die's lower left corner. The figures in this
+section come from run 18, a clean ``make signoff`` of commit d523191, and the release run will
+replace them.
+
+=========  ============  ==========  ======================  ====================
+Outline    Die, um       Area, um2   Spine                   North row of slices
+=========  ============  ==========  ======================  ====================
+full       896 x 383.72  343,813     y = 171.86 to 211.86    y = 211.86 to 378.72
+reduced    896 x 364.53  326,619     y = 171.86 to 192.67    y = 192.67 to 359.53
+=========  ============  ==========  ======================  ====================
+
+The south row of slices stands at y = 5 to 171.86 in both outlines.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the slice and of each top outline from the routed databases of a
+``make signoff`` build, into ``build/flow/handoff/cfr_slice``, ``ofdm_cfr-full`` and
+``ofdm_cfr-reduced``. The top's GDS holds the slice's GDS. The kit has no layout of its SRAMs, so
+``fakeram_256x128`` and ``fakeram7_256x32`` stand in every GDS as empty cells of those names, placed
+as the DEF places them, and integration replaces them by name. The timing models and the SDC files
+are written in a session with one corner loaded. A standalone SDC differs by corner, because the
+project's constraints take each port budget from the mean clock arrival of the built tree at that
+corner.
+
+=======  ======================================  ===============================================
+View     Files (LEVEL is cfr_slice or ofdm_cfr)  Made by
+=======  ======================================  ===============================================
+GDS      LEVEL.gds                               the routed layout's stream (``flow/gds.py``), the
+                                                 slice's merged into the top's
+LEF      LEVEL.lef                               ``write_abstract_lef``: the slice's in
+                                                 ``flow/cfr_slice/views.tcl``, each top's in
+                                                 ``flow/handoff/layout.tcl``
+Liberty  LEVEL_SS.lib, LEVEL_TT.lib,             ``write_timing_model`` on the extracted wires,
+         LEVEL_FF.lib                            without the ports' driving cells:
+                                                 ``flow/cfr_slice/views.tcl`` for the slice, on
+                                                 which the tops are built, and
+                                                 ``flow/handoff/views.tcl`` for each top
+Netlist  LEVEL.v                                 the routed netlist (``7_eco`` for the slice,
+                                                 ``6_final`` for the tops)
+SPEF     LEVEL_SS.spef, LEVEL_TT.spef,           ``flow/handoff/layout.tcl``, one extraction with
+         LEVEL_FF.spef                           the kit's rules, which hold one process corner
+SDC      LEVEL_MODE_CORNER.sdc, MODE func or     ``flow/handoff/constraints.tcl``: the project's
+         shift                                   constraints read on the routed database and
+                                                 written with every figure resolved
+=======  ======================================  ===============================================
+
+``scripts/handoff_check.py`` then holds each folder to its database: pins of the LEF and Liberty
+against the DEF, the GDS's top cell, outline and merged slice, the netlist, and for each mode and
+corner the slack of the standalone SDC read on the views alone against that of the project's SDC on
+the database. The top's timing model covers the functional mode and the paths at its ports. It
+leaves out the paths inside the top and inside the slices, and it holds no power tables.
+
+Pins
+----
+
+Every signal pin is a rectangle on the die's edge, on a track of its layer. The tables give pin
+centres along the edge, which is y on the west and east edges and x on the south and north edges.
+First is the lowest bit of a bus and Last its highest, and Pitch is the spacing of neighbouring bits.
+Bit i of ``fab_in_data`` and of ``fab_out_data`` share one x, and the gap after bit 255 holds the
+valid, credit and ``clk`` pins.
+
+.. include:: pins.rst
+
+Clock insertion
+---------------
+
+``clk`` enters on M5 at the middle of the south edge and ``pclk`` on M4 on the west edge. The port
+budgets of the tables above count from the mean clock arrival at the block's registers, not from the
+clock pin. The registers on the other side of a port must therefore see their clock edge that long
+after the edge at the block's clock pin, or the difference comes out of the port's budget. The table
+gives that arrival at each corner as the sign-off's clock check measured it (midway between early and
+late arrival, with the 5% derates), with the largest distance of one of the port registers (1,381 on
+``clk``, 79 on ``pclk``) from it. The last column is the project's own clock report of the same run,
+which gives late arrivals over every flip-flop of the top. The shift mode has the same arrivals. All
+figures are in ps.
+
+======  =======  ========================  ========================  ==========================
+Corner  Outline  ``clk``, port registers   ``pclk``, port registers  ``clk``, every flip-flop
+======  =======  ========================  ========================  ==========================
+SS      full     708.9 +/- 31.0            382.2 +/- 9.9             719.5 to 782.5
+SS      reduced  643.6 +/- 34.3            195.6 +/- 3.9             648.3 to 713.2
+TT      full     515.8 +/- 30.0            278.0 +/- 6.9             532.7 to 583.1
+TT      reduced  468.0 +/- 27.1            141.5 +/- 6.2             471.3 to 523.1
+FF      full     405.3 +/- 43.1            218.1 +/- 5.6             415.8 to 486.6
+FF      reduced  367.1 +/- 26.5            112.1 +/- 11.0            367.5 to 420.8
+======  =======  ========================  ========================  ==========================
+
+Supplies and bumps
+------------------
+
+The top's M8 and M9 grid, the sign-off's IR analysis and the project's own grid analysis all assume
+the bumps below, one 16 um square pad on M9 each. A bump is counted only where its whole pad lies
+on the die. Each net's straps are 2 um wide at a 10 um pitch, on M9 centred at the x and on M8 at
+the y that the table gives modulo 10 um. Each pad therefore lands on one M9 strap of its own net,
+2 um beside the pad's centre, and crosses one M8 strap of it.
+
+====  ========================  =====  =========================  =========================
+Rail  Pad centres               Pitch  Straps                     Bumps, full / reduced
+====  ========================  =====  =========================  =========================
+VSS   (20 + 40i, 20 + 40j)      40 um  8 um                       198 / 198
+VDD   (40 + 40i, 40 + 40j)      40 um  2 um                       198 / 176
+====  ========================  =====  =========================  =========================
+
+The reduced outline loses the top row of VDD bumps (y = 360 um), whose pads would cross the new
+north edge. The supply current is the sign-off's power at TT on the workload run divided by 0.7 V.
+The sign-off counts each slice with the 113.0 mW of the slice's own run, so the eight slices draw
+903.6 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
+
+=======  ===============  ====================  ================  ================
+Outline  Power (TT)       Current of each rail  Mean, VDD bump    Mean, VSS bump
+=======  ===============  ====================  ================  ================
+full     913.2 mW         1.3045 A              6.59 mA           6.59 mA
+reduced  912.7 mW         1.3039 A              7.41 mA           6.59 mA
+=======  ===============  ====================  ================  ================
+
+Static IR drop
+--------------
+
+The specification's 3% of the supply on each rail is shared between the levels, 0.8% for the slice
+and 2.2% for the top (specification, Power and IR drop). The slice's figure is the sign-off's, with
+the slice's M5 straps held at the supply. The top's is the project's own grid analysis, which feeds
+the grid at the bumps above and spreads each slice's current over its straps. Their sum adds the
+worst point of each level, which lie in different places, so it bounds the drop at any cell from
+above. Like the currents, these figures are estimates.
+
+=====================  ==========  ==========  =============  =============  =====
+Level                  VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
+=====================  ==========  ==========  =============  =============  =====
+slice (sign-off)       0.50%       0.50%       0.50%          0.50%          0.8%
+top (own analysis)     1.39%       1.55%       1.54%          1.05%          2.2%
+sum                    1.89%       2.05%       2.04%          1.55%          3%
+=====================  ==========  ==========  =============  =============  =====
+
+The sign-off's own analysis of the top reads 7.70% (VDD) and 7.56% (VSS) in the full outline and
+7.32% and 6.95% in the reduced one. It feeds each slice's whole current into one node at the slice's
+centre, although the top's grid lands thousands of vias on each slice's straps, so that check stays
+on the list of open items and the figures above stand in for it.
+
+Timing at the ports
+-------------------
+
+The port budgets are those of the port tables above. The minimum lengths of ``rst_n`` and presetn are
+given under Resets above and derived in the specification (Resets, Minimum lengths). The precoder's
+burst lead T_lead and the start delays START_DELAY[a] are given under Precoder burst timing above and
+derived in the specification (Latency and symbol timing, Burst lead and start delays).
+
+Scan
+----
+
+The eighteen chains run from ``scan_in[k]`` to ``scan_out[k]`` through the slices and the top's own
+registers as the specification arranges them (Clocks and modes, Scan). In shift mode ``scan_en``
+and ``scan_mode`` are 1 and both clocks run at 100 MHz. In functional mode both must be 0.
+``scan_mode`` bypasses both reset synchronizers, so ``rst_n`` and presetn drive the reset nets
+directly while it is 1. The chains have the same length in both outlines, as the scan shift
+simulation of each routed outline traced them.
+
+===================  ========  ==========  ===================
+Chains               Clock     Flip-flops  ``scan_out`` gives
+===================  ========  ==========  ===================
+0, 2, 4, ... 14      ``clk``   3,110       the bit shifted in
+1, 3, 5, ... 15      ``clk``   3,109       the bit inverted
+16                   ``clk``   5,803       the bit inverted
+17                   ``pclk``  80          the bit shifted in
+===================  ========  ==========  ===================
+
+Chain 16 sets the time of one load, 5,803 shift cycles or 58.0 us at 100 MHz.
+
+Estimates
+---------
+
+The SRAMs have only a typical timing view and a stated power (specification, Buffers and memories).
+In this section the power, the supply currents and the IR drops of both levels rest on that power,
+so they are estimates. The pins, the clock arrivals at the top's registers, the bumps and the scan
+chains do not depend on the SRAMs.
+
+North strip
+-----------
+
+The reduced outline gives up 19.19 um along the north edge, 5% of the full outline's height, for the
+uplink block. Only the top is placed and routed again. The RTL, the slice netlist and the routed slice
+are those of the full outline.
+
+==================================================  ==================  ==================
+Item                                                Full                Reduced
+==================================================  ==================  ==================
+north edge and its 514 pins, y                      383.72              364.53
+north row of slices, lower edge, y                  211.86              192.67
+spine height                                        40.00               20.81
+VDD bumps                                           198                 176
+==================================================  ==================  ==================
+
+The north pins (``fab_out_data[511:0]``, ``fab_out_valid``, ``fab_out_credit``) move down with the
+edge by 19.19 um and keep their x and layer. Every west, south and east pin keeps its position and
+layer, which the single table of each of those edges shows and the routed pin comparison of the
+floorplan check confirms. The south row of slices, the channels between slices, the bump grid's
+origin and the scan chains stay as they are. The clock arrivals differ, as the table of clock
+insertion gives.
