@@ -375,40 +375,89 @@ def signed16(values):
     return np.where(values >= 0x8000, values - 0x10000, values)
 
 
+def read_case(folder):
+    meta = read_hex(folder / "meta.hex")
+    symbols, antennas, width = meta[0], meta[1], meta[9]
+    shift = meta[5] - 64 if meta[5] >= 32 else meta[5]
+    config = model.SymbolConfig(clip_level=meta[2], band_start=meta[3], band_width=meta[4],
+                                out_shift=shift)
+    beats = np.array(read_hex(folder / "beats.hex"), dtype=np.uint64)
+    halves = np.stack((beats & np.uint64(0xFFFFFFFF), beats >> np.uint64(32)), axis=1)
+    words = halves.reshape(-1).astype(np.int64)
+    bins = np.stack((signed16(words >> 16), signed16(words)), axis=1)
+    symbol_bins = [bins[number * model.POINTS:(number + 1) * model.POINTS]
+                   for number in range(symbols * antennas)]
+    return config, width, symbol_bins
+
+
 def check_committed_cases(checks, table):
     # the committed vectors must match this model and the package width
     package_width = model.butterfly_width_from_package(ROOT / "rtl" / "cfr_pkg.sv")
     folders = sorted(path for path in (ROOT / "tests" / "cases").glob("*") if path.is_dir())
     checks.expect(len(folders) > 0, "committed cases exist", f"{len(folders)} cases")
     for folder in folders:
-        meta = read_hex(folder / "meta.hex")
-        symbols, antennas, width = meta[0], meta[1], meta[9]
-        shift = meta[5] - 64 if meta[5] >= 32 else meta[5]
-        config = model.SymbolConfig(clip_level=meta[2], band_start=meta[3], band_width=meta[4],
-                                    out_shift=shift)
-        beats = np.array(read_hex(folder / "beats.hex"), dtype=np.uint64)
+        config, width, symbol_bins = read_case(folder)
         expected = np.array(read_hex(folder / "samples.hex"), dtype=np.int64)
-        halves = np.stack((beats & np.uint64(0xFFFFFFFF), beats >> np.uint64(32)), axis=1)
-        words = halves.reshape(-1).astype(np.int64)
-        bins = np.stack((signed16(words >> 16), signed16(words)), axis=1)
         mismatches = 0
-        for number in range(symbols * antennas):
-            symbol_bins = bins[number * model.POINTS:(number + 1) * model.POINTS]
-            samples = model.process_symbol(symbol_bins, config, width, table).samples
+        for number, bins in enumerate(symbol_bins):
+            samples = model.process_symbol(bins, config, width, table).samples
             reference = expected[number * model.POINTS:(number + 1) * model.POINTS]
             mismatches += int(np.count_nonzero(model.pack_samples(samples) != reference))
         twiddles = read_hex(folder / "twiddle.hex") == model.twiddle_words(table)
         width_ok = width == package_width or folder.name.startswith("width_")
         checks.expect(mismatches == 0 and twiddles and width_ok, f"case {folder.name}",
-                      f"W={width}, {symbols * antennas} symbols, {mismatches} samples differ"
+                      f"W={width}, {len(symbol_bins)} symbols, {mismatches} samples differ"
                       + ("" if twiddles else ", twiddle table differs")
                       + ("" if width_ok else f", package width is {package_width}"))
+
+
+# the Newton step sums y0 * 2^15 and one row y0 * 2^j for each bit j of the correction 2^14 - t; a row
+# that loses one bit lowers y1 by one wherever the low 15 bits of the sum are small
+def clip_with_lost_bit(odd, estimate_bit, correction_bit):
+    def clip(signal, signal_exponent, out_shift, clip_level, alignment):
+        power = signal[:, 0] * signal[:, 0] + signal[:, 1] * signal[:, 1]
+        zero = power == 0
+        scale = np.where(zero, 0, (32 - model.bitlen_array(power)) // 2)
+        normal = np.where(zero, 1 << 30, power << (2 * scale))
+        y0 = model.RSQRT[(normal >> 25) - 32]
+        t = ((normal >> 16) * ((y0 * y0) >> 14)) >> 16
+        correction = (1 << 14) - t
+        lost = (y0 >> estimate_bit) & (correction >> correction_bit) & 1
+        lost = np.where((np.arange(model.POINTS) % 2 == odd) & ~zero, lost, 0)
+        y1 = ((y0 << 15) + y0 * correction - (lost << (estimate_bit + correction_bit))) >> 15
+        shift = 14 + signal_exponent + out_shift - scale
+        ratio = model.rnd_array(clip_level * y1, np.clip(shift, -17, 40))
+        ratio = np.where(zero, 1 << 16, np.minimum(ratio, 1 << 16))
+        return model.rnd_array(signal * ((1 << 16) - ratio)[:, None], 16 - alignment), None
+    return clip
+
+
+def check_light_clip(checks, table, name):
+    # each symbol of the case must show bit 4 of y0 lost from the row of correction bit 6, at the even
+    # positions alone and at the odd positions alone, which the clip unit takes on separate paths
+    config, width, symbol_bins = read_case(ROOT / "tests" / "cases" / name)
+    exact = model.clip_excess
+    for odd in (0, 1):
+        shown = 0
+        for bins in symbol_bins:
+            good = model.process_symbol(bins, config, width, table).samples
+            model.clip_excess = clip_with_lost_bit(odd, 4, 6)
+            try:
+                lost = model.process_symbol(bins, config, width, table).samples
+            finally:
+                model.clip_excess = exact
+            shown += int(np.any(good != lost))
+        positions = "odd" if odd else "even"
+        checks.expect(shown == len(symbol_bins), f"{name} shows a lost Newton step bit at {positions} positions",
+                      f"{shown} of {len(symbol_bins)} symbols")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--break-twiddle-sign", action="store_true",
                         help="negate the sine column of the twiddle table to show the checks fail")
+    parser.add_argument("--light-case", default="clip_light",
+                        help="case that must show a lost bit of the clip unit's Newton step")
     arguments = parser.parse_args()
 
     table = model.twiddle_table()
@@ -424,6 +473,7 @@ def main():
     check_ranges(checks, table, rng)
     check_scalar_reference(checks, table, rng)
     check_committed_cases(checks, table)
+    check_light_clip(checks, table, arguments.light_case)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

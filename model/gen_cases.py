@@ -55,6 +55,7 @@ def case_list(width):
         Case("clip_none", 2, 2, 8, workload_config(clip_level=0xFFFF)),
         Case("clip_heavy", 3, 1, 8, workload_config(clip_level=8000)),
         Case("clip_zero", 4, 1, 8, workload_config(clip_level=0)),
+        Case("clip_light", 15, 1, 8, workload_config(), data="light_clip"),
         Case("band_empty", 5, 1, 8, workload_config(band_start=700, band_width=0)),
         Case("band_full", 6, 1, 8, workload_config(band_start=1000, band_width=4095)),
         Case("band_dc", 7, 1, 8, workload_config(band_start=1948, band_width=200)),
@@ -127,11 +128,26 @@ def low_level_symbol(rng, symbol, antenna):
     return bins
 
 
+# a chirp whose envelope lies a few percent either side of the workload's clip level, so that most samples are
+# clipped lightly and their excess rests on the last bits of the clip unit's reciprocal square root
+LIGHT_ENVELOPE = (0.99, 1.04)
+
+
+def light_clip_symbol(rng, symbol, antenna):
+    time = np.arange(model.POINTS)
+    level = WORKLOAD_CLIP * 2.0 ** -WORKLOAD_SHIFT
+    envelope = level * rng.uniform(*LIGHT_ENVELOPE, model.POINTS)
+    signal = envelope * np.exp(1j * np.pi * time * time / model.POINTS)
+    spectrum = np.fft.fft(signal) / model.POINTS
+    return np.stack((np.round(spectrum.real), np.round(spectrum.imag)), axis=1).astype(np.int64)
+
+
 GENERATORS = {
     "modulated": modulated_symbol,
     "tones": tone_symbol,
     "full_scale": full_scale_symbol,
     "low_level": low_level_symbol,
+    "light_clip": light_clip_symbol,
 }
 
 

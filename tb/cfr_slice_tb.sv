@@ -864,7 +864,7 @@ module cfr_slice_tb;
     case (test_name)
       "workload": test_workload();
       "clip": begin
-        names = '{"clip_none", "clip_heavy", "clip_zero"};
+        names = '{"clip_none", "clip_heavy", "clip_zero", "clip_light"};
         test_cases(names, 3, 1, '{});
       end
       "band": begin

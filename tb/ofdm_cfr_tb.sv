@@ -935,11 +935,19 @@ module ofdm_cfr_tb;
   // random gaps, random antenna order, random start delays, a restart of every burst and an underrun of every lane
   task automatic test_random_gaps();
     int index;
+    int light;
     int order [8];
     int swap;
     int other;
 
+    // the bursts that complete come from clip_light, which runs on the workload's settings
     start_case("workload", index);
+    load_case("clip_light", light);
+    for (int word = 2; word < 8; word++) begin
+      if (case_word(light, word) != case_word(index, word)) begin
+        fail("clip_light and workload must share their settings");
+      end
+    end
     if (error_count > 0) begin
       return;
     end
@@ -958,7 +966,7 @@ module ofdm_cfr_tb;
     // each burst is restarted by a first beat in the place of its last
     for (int a = 0; a < 8; a++) begin
       send_burst(order[a], define_symbol(index, (a + 1) % case_symbols(index), order[a]), cycle + $urandom_range(40), 0, 1023);
-      send_burst(order[a], define_symbol(index, a % case_symbols(index), order[a]), cycle + $urandom_range(40), 30);
+      send_burst(order[a], define_symbol(light, 0, order[a]), cycle + $urandom_range(40), 30);
     end
     wait_ready(8'hff);
     wait_cycles(100);
