@@ -204,7 +204,7 @@ design:
 # whole sign-off runs, the slice first, since the top needs its pass; the top is built on the views of
 # the routed slice
 # every step runs, and the last line counts them
-SIGNOFF_STEPS := signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco check-slice:SLICE_CHECK_STAGE=7_eco \
+SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco check-slice:SLICE_CHECK_STAGE=7_eco \
   vt-mix:VT_NETLIST=$(SLICE_OUT)/7_eco.v \
   check-top:VARIANT=full:TOP_CHECK_STAGE=6_final check-top:VARIANT=reduced:TOP_CHECK_STAGE=6_final \
   vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-full/6_final.v \
@@ -268,6 +268,23 @@ xcheck:
 	$(SIM) $(SIM_OPTIONS) $(XCHECK_FILES) $(XCHECK_ARGS) > $(VERIF_OUT)/xcheck/xcheck.log 2>&1 \
 	  || (tail -20 $(VERIF_OUT)/xcheck/xcheck.log; exit 1)
 	tail -1 $(VERIF_OUT)/xcheck/xcheck.log
+
+# directed runs of the top testbench, too long for CI and for the sign-off's bench runs; each run must end
+# in BENCH PASS
+DIRECTED_RUNS := pass_end_reset twiddle_reset
+DIRECTED_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  $(TOP_RTL) tb/ofdm_cfr_tb.sv
+
+.PHONY: bench-directed
+bench-directed:
+	mkdir -p $(VERIF_OUT)/directed
+	failed=0; \
+	for run in $(DIRECTED_RUNS); do \
+	  log=$(VERIF_OUT)/directed/$$run.log; \
+	  $(SIM) $(SIM_OPTIONS) $(DIRECTED_FILES) +test=$$run $(DIRECTED_ARGS) > $$log 2>&1 || failed=1; \
+	  if grep -qx "BENCH PASS" $$log; then tail -2 $$log; else tail -20 $$log; echo "failed: $$run"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 # scan shift through every chain of the placed slice, on the kit's cell models
 STDCELL_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \

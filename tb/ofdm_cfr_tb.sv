@@ -9,6 +9,16 @@ module ofdm_cfr_tb;
   // pipeline depths at the pins, in clk edges
   localparam int STROBE_TO_SAMPLE_CYCLES = 16;
 
+  // first beat at the pins to the last write of each pass
+  localparam int INPUT_CYCLES = 6;
+  localparam int LOAD_CYCLES = 1025;
+  localparam int PASS_CYCLES = 1037;
+  localparam int SUBTRACT_PASS_CYCLES = 1038;
+  localparam int CLIP_PASS_CYCLES = 1050;
+
+  // rst_n at the pins to the reset register beside the slice's pin
+  localparam int RESET_TO_SLICE_CYCLES = 7;
+
   // control outputs are known by the end of a minimum-length core reset
   localparam int RESET_ENTRY_CYCLES = 32;
   localparam int READY_RELEASE_CYCLES = 3;
@@ -1030,12 +1040,19 @@ module ofdm_cfr_tb;
     apb_write(ADDRESS_SYMBOL_NUMBER, case_word(index, 8));
     symbol_b = define_symbol(index, 1, 0);
 
+    // every antenna after the sweep
+    // the next burst waits for lane 7's start, so every lane has played part of its symbol at the reset
     first = cycle + 10;
     fork
       strobe_at(first + TLEAD_CYCLES);
-      send_burst(0, define_symbol(index, 0, 0), first);
+      for (int a = 0; a < 8; a++) begin
+        send_burst(a, define_symbol(index, 0, a), first + 1024 * a);
+      end
     join
-    send_burst(0, symbol_b, first + SLOT_CYCLES, 0, 500);
+    send_burst(0, symbol_b, first + SLOT_CYCLES + 7 * 1024, 0, 500);
+    if (symbols_played != 8) begin
+      fail($sformatf("%0d lanes played after the twiddle sweep, expected 8", symbols_played));
+    end
     rst_n = 1'b0;
     wait_cycles(CORE_RESET_CYCLES);
     rst_n = 1'b1;
@@ -1489,6 +1506,125 @@ module ofdm_cfr_tb;
     check_counters();
   endtask
 
+  function automatic int pass_end_cycles(int pass);
+    int cycles;
+    cycles = INPUT_CYCLES + LOAD_CYCLES;
+    for (int number = 1; number <= pass; number++) begin
+      if (number == 7 || number == 19) begin
+        cycles += CLIP_PASS_CYCLES;
+      end else if (number == 18 || number == 30) begin
+        cycles += SUBTRACT_PASS_CYCLES;
+      end else begin
+        cycles += PASS_CYCLES;
+      end
+    end
+    return cycles;
+  endfunction
+
+  // core resets around the end of a pass
+  task automatic test_pass_end_reset();
+    int index;
+    int antenna;
+    int passes [$];
+    int pass;
+    int first_offset;
+    int last_offset;
+    int first_symbols [8];
+    int next_symbols [8];
+    int first;
+    int resets;
+
+    start_case("workload", index);
+    if (error_count > 0) begin
+      return;
+    end
+    if (!$value$plusargs("antenna=%d", antenna)) begin
+      antenna = 6;
+    end
+    if ($value$plusargs("pass=%d", pass)) begin
+      passes = '{pass};
+    end else begin
+      passes = '{1, 7, 30};
+    end
+    // offset 0 resets the slice in the cycle after the pass's last write
+    if (!$value$plusargs("first_offset=%d", first_offset)) begin
+      first_offset = -24;
+    end
+    if (!$value$plusargs("last_offset=%d", last_offset)) begin
+      last_offset = 2;
+    end
+    if (antenna < 0 || antenna > 7 || passes[0] < 1 || passes[0] > 30 || first_offset > last_offset) begin
+      fail($sformatf("no sweep over pass %0d of antenna %0d from offset %0d to %0d", passes[0], antenna,
+                     first_offset, last_offset));
+      return;
+    end
+    for (int a = 0; a < 8; a++) begin
+      first_symbols[a] = define_symbol(index, 0, a);
+      next_symbols[a] = define_symbol(index, 1, a);
+    end
+    resets = 0;
+
+    // the swept antenna's burst goes last, so its slice's pass 1 ends after every burst is in
+    foreach (passes[p]) begin
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        watchdog_cycles = cycle + 200000;
+        wait_ready(8'hff);
+        first = cycle + 1;
+        for (int k = 1; k <= 8; k++) begin
+          send_burst((antenna + k) % 8, first_symbols[(antenna + k) % 8], first);
+        end
+        wait_until(first + 7 * 1024 + pass_end_cycles(passes[p]) - RESET_TO_SLICE_CYCLES + offset);
+        core_reset(CORE_RESET_CYCLES);
+        resets++;
+
+        // settings again, then a symbol on every antenna
+        configure_case(index);
+        set_delays(FIRST_LANE_DELAY, 1024);
+        apb_write(ADDRESS_SYMBOL_NUMBER, case_word(index, 8));
+        wait_ready(8'hff);
+        first = cycle + 1;
+        fork
+          strobe_at(first + TLEAD_CYCLES);
+          for (int a = 0; a < 8; a++) begin
+            send_burst(a, next_symbols[a], first + 1024 * a);
+          end
+        join
+        wait_lanes_idle();
+      end
+    end
+    check_counters();
+    if (symbols_played != 8 * resets) begin
+      fail($sformatf("%0d symbols played after %0d resets, expected %0d", symbols_played, resets, 8 * resets));
+    end
+  endtask
+
+  // twiddle sweep, then every antenna
+  task automatic test_twiddle_reset();
+    int index;
+
+    start_case("twiddle_points", index);
+    if (error_count > 0) begin
+      return;
+    end
+    watchdog_cycles = cycle + 400000;
+    twiddle_writes_across_reset();
+
+    configure_case(index);
+    set_delays(FIRST_LANE_DELAY, 1024);
+    apb_write(ADDRESS_SYMBOL_NUMBER, case_word(index, 8));
+    for (int a = 0; a < 8; a++) begin
+      send_burst(a, define_symbol(index, 0, a), cycle + 1);
+    end
+    wait_ready(8'hff);
+    wait_cycles(60);
+    strobe_at(cycle + 1);
+    wait_lanes_idle();
+    check_counters();
+    if (symbols_played != 8) begin
+      fail($sformatf("%0d symbols played, expected 8", symbols_played));
+    end
+  endtask
+
   // bench state starts known, also from a random initial state
   function automatic void bench_init();
     model_reset(0);
@@ -1535,6 +1671,8 @@ module ofdm_cfr_tb;
                                "shift_min"});
       "strobes": test_strobes();
       "symbol_number": test_symbol_number();
+      "pass_end_reset": test_pass_end_reset();
+      "twiddle_reset": test_twiddle_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     end_run();
