@@ -393,8 +393,7 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 18, a clean ``make signoff`` of commit d523191, and the release run will
-replace them.
+section come from run 20, the clean ``make signoff`` of release 1.0 (commit 46dbc69).
 
 =========  ============  ==========  ======================  ====================
 Outline    Die, um       Area, um2   Spine                   North row of slices
@@ -464,20 +463,20 @@ budgets of the tables above count from the mean clock arrival at the block's reg
 clock pin. The registers on the other side of a port must therefore see their clock edge that long
 after the edge at the block's clock pin, or the difference comes out of the port's budget. The table
 gives that arrival at each corner as the sign-off's clock check measured it (midway between early and
-late arrival, with the 5% derates), with the largest distance of one of the port registers (1,381 on
-``clk``, 79 on ``pclk``) from it. The last column is the project's own clock report of the same run,
+late arrival, with the 5% derates), with the port skew, the largest distance of one of the port
+registers (1,381 on ``clk``, 79 on ``pclk``) from it. The last column is the project's own clock report of the same run,
 which gives late arrivals over every flip-flop of the top. The shift mode has the same arrivals. All
 figures are in ps.
 
 ======  =======  ========================  ========================  ==========================
 Corner  Outline  ``clk``, port registers   ``pclk``, port registers  ``clk``, every flip-flop
 ======  =======  ========================  ========================  ==========================
-SS      full     708.9 +/- 31.0            382.2 +/- 9.9             719.5 to 782.5
-SS      reduced  643.6 +/- 34.3            195.6 +/- 3.9             648.3 to 713.2
-TT      full     515.8 +/- 30.0            278.0 +/- 6.9             532.7 to 583.1
-TT      reduced  468.0 +/- 27.1            141.5 +/- 6.2             471.3 to 523.1
-FF      full     405.3 +/- 43.1            218.1 +/- 5.6             415.8 to 486.6
-FF      reduced  367.1 +/- 26.5            112.1 +/- 11.0            367.5 to 420.8
+SS      full     712.2 +/- 29.5            267.4 +/- 9.0             726.3 to 791.1
+SS      reduced  793.0 +/- 22.0            353.4 +/- 6.2             825.5 to 876.0
+TT      full     518.9 +/- 26.3            200.6 +/- 10.4            535.8 to 587.4
+TT      reduced  579.6 +/- 21.5            257.4 +/- 4.8             596.5 to 647.6
+FF      full     407.8 +/- 37.0            163.1 +/- 11.3            420.9 to 479.0
+FF      reduced  456.1 +/- 22.5            203.1 +/- 5.2             464.2 to 522.1
 ======  =======  ========================  ========================  ==========================
 
 Supplies and bumps
@@ -498,14 +497,14 @@ VDD   (40 + 40i, 40 + 40j)      40 um  2 um                       198 / 176
 
 The reduced outline loses the top row of VDD bumps (y = 360 um), whose pads would cross the new
 north edge. The supply current is the sign-off's power at TT on the workload run divided by 0.7 V.
-The sign-off counts each slice with the 113.0 mW of the slice's own run, so the eight slices draw
-903.6 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
+The sign-off counts each slice with the 113.2 mW of the slice's own run, so the eight slices draw
+905.6 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
 
 =======  ===============  ====================  ================  ================
 Outline  Power (TT)       Current of each rail  Mean, VDD bump    Mean, VSS bump
 =======  ===============  ====================  ================  ================
-full     913.2 mW         1.3045 A              6.59 mA           6.59 mA
-reduced  912.7 mW         1.3039 A              7.41 mA           6.59 mA
+full     915.1 mW         1.3073 A              6.60 mA           6.60 mA
+reduced  915.5 mW         1.3078 A              7.43 mA           6.61 mA
 =======  ===============  ====================  ================  ================
 
 Static IR drop
@@ -521,15 +520,17 @@ above. Like the currents, these figures are estimates.
 =====================  ==========  ==========  =============  =============  =====
 Level                  VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
 =====================  ==========  ==========  =============  =============  =====
-slice (sign-off)       0.50%       0.50%       0.50%          0.50%          0.8%
-top (own analysis)     1.39%       1.55%       1.54%          1.05%          2.2%
-sum                    1.89%       2.05%       2.04%          1.55%          3%
+slice (sign-off)       0.50%       0.49%       0.50%          0.49%          0.8%
+top (own analysis)     1.52%       1.68%       1.69%          1.13%          2.2%
+sum                    2.02%       2.17%       2.19%          1.62%          3%
 =====================  ==========  ==========  =============  =============  =====
 
-The sign-off's own analysis of the top reads 7.70% (VDD) and 7.56% (VSS) in the full outline and
-7.32% and 6.95% in the reduced one. It feeds each slice's whole current into one node at the slice's
-centre, although the top's grid lands thousands of vias on each slice's straps, so that check stays
-on the list of open items and the figures above stand in for it.
+The sign-off's own analysis of the top reads 7.72% (VDD) and 7.57% (VSS) in the full outline and
+7.33% and 6.97% in the reduced one. It feeds each slice at the midpoint of each of its M5 supply
+straps, one line of feed points across the slice, so the strap pieces and cuts next to them and the
+top's M6 and V6 on that line carry many times the current that the slice draws there (runs 19 and
+20 trace it). That check stays on the list of open items, and the figures above stand in for it.
+Both analyses take the same resistances.
 
 Timing at the ports
 -------------------

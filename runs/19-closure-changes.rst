@@ -117,10 +117,11 @@ analysis), the elements on that line carry many times their share::
     M7           90         6.525   168.28     40       0.714    13.79        9.1
 
 The top's own cells read 17.9 mV (median) within 5.4 um of a slice's centre line and 0.56 mV beyond
-43 um, so the top's grid drops where the feed points crowd the current and nowhere else. Even with
-no resistance above V5, the M5 pieces and V5 cuts next to the feed points alone would read 20.4 mV
-(2.91%) on VDD and 22.1 mV (3.15%) on VSS in the full outline, so no change to the top's grid can
-bring this analysis within the top's 2.2%. The drop lies at the analysis's feed points, and the row
+43 um, so the top's grid drops where the feed points crowd the current and nowhere else. A hand
+calculation from the same currents, not part of the script, puts 20.4 mV (2.91%) on VDD and 22.1 mV
+(3.15%) on VSS in the full outline into the M5 pieces and V5 cuts next to the feed points alone,
+with no resistance above V5, so no change to the top's grid could bring this analysis within the
+top's 2.2%. The drop lies at the analysis's feed points, and the row
 in ``signoff/pending`` keeps its 'tool:' reason with these figures. The top's grid was not changed.
 
 Own grid analysis on the sign-off's resistances

@@ -9,8 +9,9 @@ record of each run that decided something is named in the first column. Figures 
 sign-off's own, from its extraction at every corner; the others are the flow's. Top utilization
 counts the slices as placed area.
 
-The RTL was frozen at commit d6a405e, after the changes that run 14 records. Later runs build the
-same RTL.
+The RTL was frozen at commit d6a405e, after the changes that run 14 records. Runs 15 to 18 build
+the same RTL, and runs 19 and 20 the one change after freeze that the specification lists (the clip
+lanes' registers declared from bit 0).
 
 .. csv-table::
    :header: "Run", "Level", "Width", "Stage", "WNS ps", "TNS ns", "Hold ps", "Overflow", "DRC", "Cells", "Util"
@@ -62,3 +63,11 @@ same RTL.
    "`18 <18-clean-signoff-repeat.rst>`__", "slice", "16", "clean sign-off, PASS", "+23.4 so", "0", "+10.0 so", "0", "0", "39,049", "52.3%"
    "`18 <18-clean-signoff-repeat.rst>`__", "top", "16", "clean sign-off full, OPEN (ir)", "+60.0 so", "0", "+13.4 so", "0", "0", "27,685", "83%"
    "`18 <18-clean-signoff-repeat.rst>`__", "top", "16", "clean sign-off reduced, OPEN (ir)", "+34.7 so", "0", "+12.6 so", "0", "0", "24,289", "88%"
+   "`19 <19-closure-changes.rst>`__", "slice", "16", "sign-off, clip lane change, PASS", "+34.9 so", "0", "+12.1 so", "0", "0", "39,998", "52.7%"
+   "`19 <19-closure-changes.rst>`__", "top", "16", "partial full, views with wires", "+52.1 so", "0", "+15.7 so", "0", "0", "n/a", "84%"
+   "`19 <19-closure-changes.rst>`__", "top", "16", "partial full, no rebuilt cones", "+14.9 so", "0", "+15.5 so", "0", "0", "n/a", "84%"
+   "`19 <19-closure-changes.rst>`__", "top", "16", "partial reduced, frozen PASS", "+14.4 so", "0", "+15.0 so", "0", "0", "n/a", "88%"
+   "`20 <20-release.rst>`__", "slice", "16", "release sign-off, PASS", "+34.9 so", "0", "+12.1 so", "0", "0", "39,998", "52.7%"
+   "`20 <20-release.rst>`__", "top", "16", "release sign-off full, OPEN (ir)", "+14.9 so", "0", "+15.5 so", "0", "0", "26,921", "83%"
+   "`20 <20-release.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+14.4 so", "0", "+15.0 so", "0", "0", "27,718", "88%"
+   "`20 <20-release.rst>`__", "block", "16", "flat, full / reduced", "+20.7 / +34.8", "0", "+12.1 FF", "n/a", "n/a", "n/a", "n/a"

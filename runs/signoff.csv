@@ -1,43 +1,43 @@
 name,figure,value
-cfr_slice,cell_area_um2,5828.76
+cfr_slice,cell_area_um2,5942.49
 cfr_slice,core_area_um2,34214.4
 cfr_slice,die_area_um2,35027.3
 cfr_slice,excepted_endpoints,0
 cfr_slice,exceptions,4
-cfr_slice,hold_slack_ns,0.010012
+cfr_slice,hold_slack_ns,0.012111
 cfr_slice,period_ns,1
-cfr_slice,power_mw,112.952
-cfr_slice,setup_slack_ns,0.023382
+cfr_slice,power_mw,113.2
+cfr_slice,setup_slack_ns,0.034862
 cfr_slice,synth_cells,31934
 cfr_slice,timed_endpoints,27374
-cfr_slice,wire_length_um,393282
+cfr_slice,wire_length_um,387369
 ofdm_cfr-full,bench_latency_cycles,32246
 ofdm_cfr-full,bench_symbol_cycles,32175
-ofdm_cfr-full,cell_area_um2,3946.06
+ofdm_cfr-full,cell_area_um2,3860.67
 ofdm_cfr-full,core_area_um2,340997
 ofdm_cfr-full,die_area_um2,343813
 ofdm_cfr-full,excepted_endpoints,446
 ofdm_cfr-full,exceptions,18
-ofdm_cfr-full,hold_slack_ns,0.013383
+ofdm_cfr-full,hold_slack_ns,0.015465
 ofdm_cfr-full,max_delays_ns,1
 ofdm_cfr-full,period_ns,1
-ofdm_cfr-full,power_mw,913.15
-ofdm_cfr-full,setup_slack_ns,0.05996
-ofdm_cfr-full,synth_cells,13353
+ofdm_cfr-full,power_mw,915.119
+ofdm_cfr-full,setup_slack_ns,0.014857
+ofdm_cfr-full,synth_cells,13346
 ofdm_cfr-full,timed_endpoints,28019
-ofdm_cfr-full,wire_length_um,732471
+ofdm_cfr-full,wire_length_um,669809
 ofdm_cfr-reduced,bench_latency_cycles,32246
 ofdm_cfr-reduced,bench_symbol_cycles,32175
-ofdm_cfr-reduced,cell_area_um2,3612.87
+ofdm_cfr-reduced,cell_area_um2,3954.01
 ofdm_cfr-reduced,core_area_um2,323862
 ofdm_cfr-reduced,die_area_um2,326619
 ofdm_cfr-reduced,excepted_endpoints,446
 ofdm_cfr-reduced,exceptions,18
-ofdm_cfr-reduced,hold_slack_ns,0.012571
+ofdm_cfr-reduced,hold_slack_ns,0.014988
 ofdm_cfr-reduced,max_delays_ns,1
 ofdm_cfr-reduced,period_ns,1
-ofdm_cfr-reduced,power_mw,912.744
-ofdm_cfr-reduced,setup_slack_ns,0.034723
-ofdm_cfr-reduced,synth_cells,13353
+ofdm_cfr-reduced,power_mw,915.484
+ofdm_cfr-reduced,setup_slack_ns,0.014425
+ofdm_cfr-reduced,synth_cells,13346
 ofdm_cfr-reduced,timed_endpoints,28019
-ofdm_cfr-reduced,wire_length_um,588703
+ofdm_cfr-reduced,wire_length_um,805064
