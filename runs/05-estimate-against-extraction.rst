@@ -27,7 +27,7 @@ wire value (1.18 with the extraction rules), and resistance 1.15 times (1.08). F
 over 10 fF the capacitance ratio has a median of 1.32 and a 90th percentile of 2.32, which is the
 detour round the macros rather than the layer values.
 
-The flow now prices every estimate with the extraction rules (``set_extraction_rules_file -flow``
+The flow now prices every estimate with the extraction rules (a procedure of the tools folder,
 after the platform's wire values), loads the SS and FF libraries in every layout stage so that hold
 is repaired at the fast corner, repairs setup and hold again on the extracted wires after detailed
 routing, and writes the database before the closing extraction, which drops the router's patches.
