@@ -101,7 +101,7 @@ proc read_constraints {} {
 
 # buffers and inverters below a port
 # A net that the constraints hold constant has no slew to repair, so later repairs would shrink the
-# buffers that repair_design -case_ports gave it. They are kept as built.
+# buffers that repair_design gave it with the case analysis lifted. They are kept as built.
 proc keep_buffer_tree {port} {
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   set kept 0

@@ -24,7 +24,7 @@ pins, 2 ps and 14 ps over the 320 ps slew limit at SS.
     fail slew/func/SS: 2 pins over; worst u_engine.u_half_gate.u_icg/SE 0.3341 ns (at most 0.32)
 
 scan_en is held constant in both modes, so the repairs pass its net by. Placement now buffers it with
-``repair_design -case_ports`` and 10% of the slew limit in hand, at both levels.
+``repair_design`` with the case analysis lifted and 10% of the slew limit in hand, at both levels.
 
 =====================  ==============  ==============  ==============
 Figure                 run 2           run 3           run 4

@@ -23,7 +23,7 @@ partial sign-off runs that followed found four faults:
 
 The functional SDC leaves the scan inputs out, so the flow now loads the shift SDC as a mode of its
 own, with SS and FF scenes, and its hold repair covers them. The scan enable net, held constant in both
-modes, is buffered with ``repair_design -case_ports`` after placement and its tree kept from later
+modes, is buffered by ``repair_design`` with the case analysis lifted after placement and its tree kept from later
 sizing. Port buffers are kept from later repairs by a procedure of the tools folder. Each tap's tree was built
 alone and the builder spends skew on timing when not bounded, so the tap trees and a closing
 ``repair_clock_tree`` are held to 25 ps of skew. With the 35 ps bound of an intermediate run the port
