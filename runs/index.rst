@@ -71,3 +71,4 @@ lanes' registers declared from bit 0).
    "`20 <20-release.rst>`__", "top", "16", "release sign-off full, OPEN (ir)", "+14.9 so", "0", "+15.5 so", "0", "0", "26,921", "83%"
    "`20 <20-release.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+14.4 so", "0", "+15.0 so", "0", "0", "27,718", "88%"
    "`20 <20-release.rst>`__", "block", "16", "flat, full / reduced", "+20.7 / +34.8", "0", "+12.1 FF", "n/a", "n/a", "n/a", "n/a"
+   "`21 <21-reduced-scan-links.rst>`__", "top", "16", "route reduced, chains before placement", "+21.9", "0", "+15.5", "0", "0", "26,748", "88%"

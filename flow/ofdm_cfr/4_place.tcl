@@ -14,11 +14,18 @@ check_macros
 keep_port_buffers
 buffer_ports -inputs -outputs
 
-# global placement
+# scan chains of the top's own flops, and global placement
+# Chains that a late change replays are stitched ahead of global placement, so that the placer keeps
+# their links short. Stitched after it, the full outline's order ran along the whole spine of the
+# reduced one and nearly tripled its links. New chains follow the placement and are stitched after it.
+set replayed_chains [expr {[info exists ::env(FLOW_SCAN_ORDER)] && $::env(FLOW_SCAN_ORDER) ne ""}]
+if {$replayed_chains} {
+  source $flow_dir/scan_stitch.tcl
+}
 global_placement -timing_driven -density $place_density
-
-# scan chains of the top's own flops
-source $flow_dir/scan_stitch.tcl
+if {!$replayed_chains} {
+  source $flow_dir/scan_stitch.tcl
+}
 
 # scan enable and scan mode trees
 # scan_en and scan_mode are held constant in both modes, and the timer gives a constant net no real
