@@ -398,11 +398,13 @@ section come from run 20, the clean ``make signoff`` of release 1.0 (commit 46db
 =========  ============  ==========  ======================  ====================
 Outline    Die, um       Area, um2   Spine                   North row of slices
 =========  ============  ==========  ======================  ====================
-full       896 x 383.72  343,813     y = 171.86 to 211.86    y = 211.86 to 378.72
-reduced    896 x 364.53  326,619     y = 171.86 to 192.67    y = 192.67 to 359.53
+full       896 x 383.72  343,813     y = 171.72 to 211.68    y = 211.68 to 378.54
+reduced    896 x 364.53  326,619     y = 171.72 to 192.78    y = 192.78 to 359.64
 =========  ============  ==========  ======================  ====================
 
-The south row of slices stands at y = 5 to 171.86 in both outlines.
+The south row of slices stands at y = 4.86 to 171.72 in both outlines. The slices' lower left corners
+lie at x = 10.152, 232.092, 454.032 and 675.972 in both rows, on the top's site grid and on the M3
+track pitch, and every slice's rows continue a pair of the top's rows.
 
 Hand-off views
 --------------
@@ -580,8 +582,8 @@ are those of the full outline.
 Item                                                Full                Reduced
 ==================================================  ==================  ==================
 north edge and its 514 pins, y                      383.72              364.53
-north row of slices, lower edge, y                  211.86              192.67
-spine height                                        40.00               20.81
+north row of slices, lower edge, y                  211.68              192.78
+spine height                                        39.96               21.06
 VDD bumps                                           198                 176
 ==================================================  ==================  ==================
 

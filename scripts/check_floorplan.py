@@ -26,6 +26,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 UTILIZATION_BELOW = 0.05
 UTILIZATION_ABOVE = 0.02
 TOLERANCE_UM = 0.05
+ROW_PAIR_UM = 0.54
 
 
 class Report:
@@ -307,7 +308,8 @@ def check_top(report, layout, settings, sizes, variant):
     report.check("channels", all(gap <= channel + TOLERANCE_UM for gap in gaps), f"{', '.join(f'{gap:.2f}' for gap in gaps)} um, at most {channel}")
     spine = min(box[1] for box, _, _ in north) - max(box[3] for box, _, _ in south)
     wanted = float(settings["spine"]) - (float(settings["north_strip"]) if variant == "reduced" else 0.0)
-    report.check("spine", abs(spine - wanted) <= TOLERANCE_UM, f"{spine:.2f} um, wanted {wanted}")
+    # the slices stand on row pairs of the top, 0.54 um apart
+    report.check("spine", abs(spine - wanted) <= ROW_PAIR_UM / 2, f"{spine:.2f} um, wanted {wanted} within {ROW_PAIR_UM / 2}")
     check_keepouts(report, layout, sizes, {name for name, (master, _, _, _) in layout.components.items() if master == "cfr_slice"},
                    float(settings["slice_halo"]))
 

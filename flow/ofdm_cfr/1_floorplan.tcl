@@ -46,16 +46,45 @@ proc find_slice {pattern} {
   return [lindex $found 0]
 }
 
-set x $west
-foreach pattern [dict get $slice_instances south] {
-  place_macro -macro_name [find_slice $pattern] -location [list $x $south_margin] -orientation R0
-  set x [expr {$x + $slice_width + $slice_channel}]
+# Slices stand on the top's sites and row pairs, and on the M3 tracks of their pins, so that with the
+# slices merged in the layout is one legal placement whose rows keep their orientation. The slice's core
+# margin equals the top's, so its rows then continue the top's. The spine gives or takes up to a quarter
+# of a row pair for it.
+set first_row [lindex [[ord::get_db_block] getRows] 0]
+lassign [$first_row getOrigin] core_x core_y
+set site_width [[$first_row getSite] getWidth]
+set row_pair [expr {2 * [[$first_row getSite] getHeight]}]
+set track [[[ord::get_db_tech] findLayer M3] getPitchX]
+set column_grid $site_width
+while {$column_grid % $track} {
+  incr column_grid $site_width
 }
-set x $west
-foreach pattern [dict get $slice_instances north] {
-  place_macro -macro_name [find_slice $pattern] -location [list $x $spine_top] -orientation MX
-  set x [expr {$x + $slice_width + $slice_channel}]
+
+proc on_grid {microns origin grid} {
+  set dbu [ord::microns_to_dbu $microns]
+  ord::dbu_to_microns [expr {$origin + round(double($dbu - $origin) / $grid) * $grid}]
 }
+
+proc place_slice {pattern x y orientation} {
+  set name [find_slice $pattern]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [[ord::get_db_block] findInst $name]
+  set wanted [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+  if {[$inst getLocation] ne $wanted} {
+    error "$name stands at [$inst getLocation], not at $wanted"
+  }
+}
+
+set south_y [on_grid $south_margin $core_y $row_pair]
+set north_y [expr {[on_grid [expr {$spine_top + $slice_height}] $core_y $row_pair] - $slice_height}]
+foreach row {south north} y [list $south_y $north_y] orientation {R0 MX} {
+  set x $west
+  foreach pattern [dict get $slice_instances $row] {
+    place_slice $pattern [on_grid $x $core_x $column_grid] $y $orientation
+    set x [expr {$x + $slice_width + $slice_channel}]
+  }
+}
+puts "slices: south row at $south_y um, north row at $north_y um, spine [expr {$north_y - $south_y - $slice_height}] um"
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
