@@ -149,6 +149,62 @@ place-top: $(TOP_LAYOUT)/3_place.odb
 cts-top: $(TOP_LAYOUT)/4_cts.odb
 route-top: $(TOP_LAYOUT)/6_final.odb
 
+# flat layout of the routed top, each slice instance replaced by the routed slice at its place and orientation;
+# nothing is placed or routed again, and the merge stops where the result differs from the sum of its parts
+FLAT_LAYOUT = $(BUILD)/ofdm_cfr_flat-$(VARIANT)
+FLAT_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
+FLAT_ENV = FLAT_LEFS="$(FLAT_LEFS)" FLAT_BLOCK_LEF=$(SLICE_OUT)/views/cfr_slice.lef \
+  FLAT_TOP_DEF=$(TOP_LAYOUT)/6_final.def FLAT_BLOCK_DEF=$(SLICE_OUT)/7_eco.def
+
+$(FLAT_LAYOUT)/6_final.def: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.odb flow/flatten.py
+	mkdir -p $(FLAT_LAYOUT)/logs
+	$(FLAT_ENV) FLAT_OUT_DEF=$@ openroad -no_splash -exit -python flow/flatten.py > $(FLAT_LAYOUT)/logs/flatten.log 2>&1 \
+	  || (grep -v "^\[" $(FLAT_LAYOUT)/logs/flatten.log | tail -20; rm -f $@; exit 1)
+	grep -A60 "^ *top *block" $(FLAT_LAYOUT)/logs/flatten.log
+
+$(FLAT_LAYOUT)/6_final.odb: $(FLAT_LAYOUT)/6_final.def flow/flat_save.tcl
+	FLAT_RESULTS=$(FLAT_LAYOUT) FLOW_THREADS=$(PNR_THREADS) $(PNR) flow/flat_save.tcl > $(FLAT_LAYOUT)/logs/save.log 2>&1 \
+	  || (tail -20 $(FLAT_LAYOUT)/logs/save.log; exit 1)
+
+# both levels' netlists from synthesis, for the equivalence of the flat layout
+$(FLAT_LAYOUT)/1_synth.v: $(TOP_OUT)/1_synth.v $(SLICE_OUT)/1_synth.v
+	mkdir -p $(FLAT_LAYOUT)
+	cat $^ > $@
+
+.PHONY: flat flat-demo signoff-flat
+flat: $(FLAT_LAYOUT)/6_final.odb $(FLAT_LAYOUT)/1_synth.v
+
+# the merge must stop when one slice instance is left out
+flat-demo: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.odb
+	mkdir -p $(FLAT_LAYOUT)-demo
+	if $(FLAT_ENV) FLAT_OUT_DEF=$(FLAT_LAYOUT)-demo/6_final.def FLAT_LEAVE_OUT='g_slice\[5\].u_slice' \
+	  openroad -no_splash -exit -python flow/flatten.py > $(FLAT_LAYOUT)-demo/flatten.log 2>&1; then \
+	  echo "flat-demo: the merge passed with a slice left out"; exit 1; fi
+	grep "differ" $(FLAT_LAYOUT)-demo/flatten.log
+
+signoff-flat: flat $(TOP_LAYOUT)/6_final.gds
+	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT) \
+	  $(SIGNOFF_FLAT_OPTIONS) $(RECORD)
+
+# the constraints as the hierarchical and the flat sign-off resolved them
+.PHONY: compare-constraints compare-constraints-demo
+compare-constraints:
+	python3 scripts/compare_constraints.py $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT) $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)
+
+# the comparison must fail when the flat run has lost one port budget
+CONSTRAINTS_DEMO = $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)-constraints-demo
+compare-constraints-demo:
+	rm -rf $(CONSTRAINTS_DEMO)
+	for mode in func shift; do for corner in SS TT FF; do \
+	  mkdir -p $(CONSTRAINTS_DEMO)/timing/$$mode/$$corner; \
+	  cp $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)/timing/$$mode/$$corner/sta.tsv $(CONSTRAINTS_DEMO)/timing/$$mode/$$corner; \
+	done; done
+	sed -i '0,/^sdc\tset_input_delay/{/^sdc\tset_input_delay/d}' $(CONSTRAINTS_DEMO)/timing/func/SS/sta.tsv
+	if python3 scripts/compare_constraints.py $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT) $(CONSTRAINTS_DEMO) \
+	  > $(CONSTRAINTS_DEMO)/compare.log; then echo "compare-constraints-demo: a lost port budget passed"; exit 1; fi
+	grep "FAIL" $(CONSTRAINTS_DEMO)/compare.log
+
 # stream of the routed top, with the slice's own stream merged in
 TOP_LEFS := $(SLICE_LEFS) $(abspath $(SLICE_OUT)/views/cfr_slice.lef)
 $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.gds flow/gds.py

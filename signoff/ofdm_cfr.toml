@@ -3,10 +3,11 @@ name = "ofdm_cfr-$variant"
 design = "design.json"
 patience = 3
 
-# the outline, the build folder and the slice's own sign-off run within it
+# the outline, the build folder, the full outline's layout and the slice's own sign-off run within it
 [vars]
 variant = "full"
 build = "build/flow"
+full_layout = "ofdm_cfr-full"
 slice_signoff = "signoff/cfr_slice"
 
 [[mode]]
