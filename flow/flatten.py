@@ -239,6 +239,7 @@ for instance in instances:
                 expected[f"wire nm {box.getTechLayer().getName()}"] += max(box.getDX(), box.getDY())
 sites = {site.getName(): site for lib in top_db.getLibs() for site in lib.getSites()}
 
+
 # the steps again into a wire of the top, moved, mirrored and renamed; a path's rule comes as the step after it
 class Identity:
     mirrored = False
@@ -247,7 +248,7 @@ class Identity:
         return x, y
 
 
-def encode(encoder, steps, place, name_of, via_of, rule_of):
+def encode(encoder, steps, place, inst_of, via_of, rule_of):
     ids = {}
     for index, step in enumerate(steps):
         kind = step[0]
@@ -276,9 +277,9 @@ def encode(encoder, steps, place, name_of, via_of, rule_of):
             else:
                 encoder.addRect(x1, y1, x2, y2)
         elif kind == "iterm":
-            iterm = name_of(step[1])
-            if iterm is not None:
-                encoder.addITerm(iterm.findITerm(step[2]))
+            inst = inst_of(step[1])
+            if inst is not None:
+                encoder.addITerm(inst.findITerm(step[2]))
 
 
 block_wires = {net.getName(): decode(net.getWire()) for net in block.getNets()

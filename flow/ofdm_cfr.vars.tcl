@@ -85,6 +85,6 @@ set slice_register_insertion 306.0
 set repair_setup_options -skip_pin_swap
 
 # routing stage
-set setup_margin 20
+set setup_margin 30
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set router_iterations 64

@@ -51,8 +51,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # repair on extracted wires
-# Sign-off finds the mean clock arrival of the finished tree afresh, and read port paths up to 18 ps
-# worse than this flow on the first routed tops, so the repair keeps setup_margin in hand.
+# Sign-off finds the mean clock arrival of the finished tree afresh, and read port paths up to 21 ps
+# worse than this flow on the routed tops, so the repair keeps setup_margin in hand.
 repair_on_routed_wires -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -setup_margin $setup_margin -hold_margin $hold_margin -route_args [list -droute_end_iter $router_iterations]
 
