@@ -183,6 +183,8 @@ flat-demo: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.odb
 	  echo "flat-demo: the merge passed with a slice left out"; exit 1; fi
 	grep "differ" $(FLAT_LAYOUT)-demo/flatten.log
 
+# one flat sign-off at a time: a single run took up to 35 GB
+SIGNOFF_FLAT_OPTIONS ?= -j 4
 signoff-flat: flat $(TOP_LAYOUT)/6_final.gds
 	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT) \
 	  $(SIGNOFF_FLAT_OPTIONS) $(RECORD)
@@ -267,7 +269,9 @@ SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
   ir-top:VARIANT=full ir-top:VARIANT=reduced ir-feed:VARIANT=full ir-feed:VARIANT=reduced \
-  vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo
+  vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo \
+  flat:VARIANT=full flat:VARIANT=reduced flat-demo signoff-flat:VARIANT=full signoff-flat:VARIANT=reduced \
+  compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo
 
 signoff:
 	passed=0; failed=0; \

@@ -84,13 +84,9 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode drives the reset nets from the pins, past the synchronizers"
 
-# scan inputs of the slices in the functional mode
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["g_slice[*].u_slice.scan_in"]
-modes = ["func"]
-reason = "the functional SDC leaves the scan inputs untimed, and a slice samples its scan inputs only with scan_en high, in shift mode, where they are timed against clk"
+# The hierarchical top lists the scan inputs into the slices' pins as a crossing in the functional mode.
+# Flat, they reach only the SI pins of scan flip-flops, which scan_en = 0 shuts in that mode, so there is
+# no crossing to list.
 
 # register access between pclk and clk
 [[crossing]]
