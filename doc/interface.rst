@@ -393,7 +393,8 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 20, the clean ``make signoff`` of release 1.0 (commit 46dbc69).
+section come from run 20, the clean ``make signoff`` of release 1.0 (commit 46dbc69), except the slices'
+positions below, which are those of the current floorplan.
 
 =========  ============  ==========  ======================  ====================
 Outline    Die, um       Area, um2   Spine                   North row of slices

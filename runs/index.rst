@@ -72,3 +72,5 @@ lanes' registers declared from bit 0).
    "`20 <20-release.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+14.4 so", "0", "+15.0 so", "0", "0", "27,718", "88%"
    "`20 <20-release.rst>`__", "block", "16", "flat, full / reduced", "+20.7 / +34.8", "0", "+12.1 FF", "n/a", "n/a", "n/a", "n/a"
    "`21 <21-reduced-scan-links.rst>`__", "top", "16", "route reduced, chains before placement", "+21.9", "0", "+15.5", "0", "0", "26,748", "88%"
+   "`22 <22-flat-layout.rst>`__", "top", "16", "sign-off full, regridded, 30 ps margin, OPEN (ir)", "+15.4 so", "0", "+16.3 so", "0", "0", "30,387", "84%"
+   "`22 <22-flat-layout.rst>`__", "block", "16", "flat sign-off full, timing, placement and power", "+5.6 so", "0", "+12.1 so", "0", "0", "n/a", "n/a"
