@@ -111,21 +111,23 @@ minutes), and one of placement, routing, power, IR drop and goals, with four job
     PASS  power        4 of 4 items passed, 2282 s
 
 The power run annotated all 1,325,271 pins from the workload on the flat netlist, none left
-unannotated. The IR run on VDD then finished::
+unannotated. The drop check then passed on both nets::
 
-    Net              : VDD
-    Total power      : 9.05e-01 W
-    Worstcase IR drop: 1.28e-02 V
-    Percentage drop  : 1.83 %
+    PASS  ir           2 of 2 items passed, 4524 s
+    Net VDD, total power 9.05e-01 W, worst-case IR drop 1.28e-02 V, 1.83 %
+    Net VSS, total power 9.05e-01 W, worst-case IR drop 1.34e-02 V, 1.91 %
 
-The worst point is a supply pin of an SRAM in slice 0 (``u_engine.g_twiddle[1].u_table.u_macro``,
-at 125.29, 130.48 um), against the whole 3% of the flat layout's limit. On the same layout the
-hierarchical sign-off, which feeds each slice at its straps' midpoints, reads 7.63%, and the sum of
-the own grid analysis of the top (1.54%) and the slice's own sign-off (0.50%) reads 2.04%. That sum
+The worst points are supply pins of SRAMs inside the south row, on VDD in slice 0
+(``u_engine.g_twiddle[1].u_table.u_macro``, at 125.29, 130.48 um) and on VSS in slice 2
+(``u_engine.g_twiddle[0].u_table.u_macro``, at 533.98, 126.50 um), against the whole 3% of the flat
+layout's limit. On the same layout the
+hierarchical sign-off, which feeds each slice at its straps' midpoints, reads 7.63% and 7.54%, and
+the sum of the own grid analysis of the top and the slice's own sign-off reads 2.04% (1.54% + 0.50%)
+on VDD and 2.13% (1.64% + 0.49%) on VSS. That sum
 adds two worst points that lie in different places, the top's near a corner bump at (17.12, 5.93) um
 and the slice's inside the slice, so it bounds the flat figure from above, as the flat run confirms.
 
-When this record was written, the run had not finished VSS or the routing check. The routing check's
+When this record was written, the run had not finished the routing check. The routing check's
 tiles were reporting markers of the router's checker, mostly end-of-line keep-outs on M3 of single
 slice nets, in some slices and not in others, and a few spacing markers between the top's own nets.
 Neither the slice's nor the top's own sign-off reports any on the same wires, and whether the
