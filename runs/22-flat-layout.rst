@@ -117,10 +117,9 @@ unannotated. The drop check then passed on both nets::
     Net VDD, total power 9.05e-01 W, worst-case IR drop 1.28e-02 V, 1.83 %
     Net VSS, total power 9.05e-01 W, worst-case IR drop 1.34e-02 V, 1.91 %
 
-The worst points are supply pins of SRAMs inside the south row, on VDD in slice 0
-(``u_engine.g_twiddle[1].u_table.u_macro``, at 125.29, 130.48 um) and on VSS in slice 2
-(``u_engine.g_twiddle[0].u_table.u_macro``, at 533.98, 126.50 um), against the whole 3% of the flat
-layout's limit. On the same layout the
+On both nets the worst point is a supply pin of the same SRAM in slice 0
+(``u_engine.g_twiddle[1].u_table.u_macro``, at 125.29, 130.48 um on VDD and 125.29, 130.09 um on
+VSS), against the whole 3% of the flat layout's limit. On the same layout the
 hierarchical sign-off, which feeds each slice at its straps' midpoints, reads 7.63% and 7.54%, and
 the sum of the own grid analysis of the top and the slice's own sign-off reads 2.04% (1.54% + 0.50%)
 on VDD and 2.13% (1.64% + 0.49%) on VSS. That sum
