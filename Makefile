@@ -183,11 +183,25 @@ flat-demo: $(TOP_LAYOUT)/6_final.odb $(SLICE_OUT)/7_eco.odb
 	  echo "flat-demo: the merge passed with a slice left out"; exit 1; fi
 	grep "differ" $(FLAT_LAYOUT)-demo/flatten.log
 
-# one flat sign-off at a time: a single run took up to 35 GB
-SIGNOFF_FLAT_OPTIONS ?= -j 4
+# one flat sign-off on seven cores; make signoff runs both outlines side by side (signoff-flat-both), since
+# each spends most of its time in single-process checks; a single run took up to 35 GB
+SIGNOFF_FLAT_OPTIONS ?= -j 7
 signoff-flat: flat $(TOP_LAYOUT)/6_final.gds
 	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT) \
 	  $(SIGNOFF_FLAT_OPTIONS) $(RECORD)
+
+# both outlines' flat sign-offs side by side, each log printed when both have ended; fails if either fails
+.PHONY: signoff-flat-both
+signoff-flat-both:
+	$(MAKE) --no-print-directory flat VARIANT=full
+	$(MAKE) --no-print-directory flat VARIANT=reduced
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-flat VARIANT=full > $(SIGNOFF_OUT)/signoff-flat-full.log 2>&1 & full=$$!; \
+	$(MAKE) --no-print-directory signoff-flat VARIANT=reduced > $(SIGNOFF_OUT)/signoff-flat-reduced.log 2>&1 & reduced=$$!; \
+	wait $$full; full_rc=$$?; wait $$reduced; reduced_rc=$$?; \
+	cat $(SIGNOFF_OUT)/signoff-flat-full.log $(SIGNOFF_OUT)/signoff-flat-reduced.log; \
+	echo "flat sign-off exit codes: full $$full_rc, reduced $$reduced_rc"; \
+	test $$full_rc -eq 0 -a $$reduced_rc -eq 0
 
 # the constraints as the hierarchical and the flat sign-off resolved them
 .PHONY: compare-constraints compare-constraints-demo
@@ -270,7 +284,7 @@ SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
   ir-top:VARIANT=full ir-top:VARIANT=reduced ir-feed:VARIANT=full ir-feed:VARIANT=reduced \
   vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo \
-  flat:VARIANT=full flat:VARIANT=reduced flat-demo signoff-flat:VARIANT=full signoff-flat:VARIANT=reduced \
+  flat:VARIANT=full flat:VARIANT=reduced flat-demo signoff-flat-both \
   compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo
 
 signoff:
