@@ -203,6 +203,16 @@ signoff-flat-both:
 	echo "flat sign-off exit codes: full $$full_rc, reduced $$reduced_rc"; \
 	test $$full_rc -eq 0 -a $$reduced_rc -eq 0
 
+# pictures of each net's drop over the die from the flat sign-off's drop analysis, for the README;
+# IR_MAP_RUN names the sign-off folder, such as that of a partial run (--only ir)
+IR_MAP_RUN ?= $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py $(IR_MAP_RUN)/ir/VDD.voltage.csv --width 896 --height $(IR_TOP_HEIGHT) \
+	  --volts 0.7 --scale 2 --out doc/images/flat_ir_$(VARIANT)_vdd.png
+	python3 scripts/ir_map.py $(IR_MAP_RUN)/ir/VSS.voltage.csv --width 896 --height $(IR_TOP_HEIGHT) \
+	  --volts 0.7 --ground --scale 2 --out doc/images/flat_ir_$(VARIANT)_vss.png
+
 # the constraints as the hierarchical and the flat sign-off resolved them
 .PHONY: compare-constraints compare-constraints-demo
 compare-constraints:
