@@ -393,8 +393,8 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 20, the clean ``make signoff`` of release 1.0 (commit 46dbc69), except the slices'
-positions below, which are those of the current floorplan.
+section come from run 23, the clean ``make signoff`` of release 1.1 (commit 1e068c6), unless another
+run is named.
 
 =========  ============  ==========  ======================  ====================
 Outline    Die, um       Area, um2   Spine                   North row of slices
@@ -474,12 +474,12 @@ figures are in ps.
 ======  =======  ========================  ========================  ==========================
 Corner  Outline  ``clk``, port registers   ``pclk``, port registers  ``clk``, every flip-flop
 ======  =======  ========================  ========================  ==========================
-SS      full     712.2 +/- 29.5            267.4 +/- 9.0             726.3 to 791.1
-SS      reduced  793.0 +/- 22.0            353.4 +/- 6.2             825.5 to 876.0
-TT      full     518.9 +/- 26.3            200.6 +/- 10.4            535.8 to 587.4
-TT      reduced  579.6 +/- 21.5            257.4 +/- 4.8             596.5 to 647.6
-FF      full     407.8 +/- 37.0            163.1 +/- 11.3            420.9 to 479.0
-FF      reduced  456.1 +/- 22.5            203.1 +/- 5.2             464.2 to 522.1
+SS      full     719.9 +/- 29.6            314.0 +/- 13.1            743.4 to 803.9
+SS      reduced  742.9 +/- 11.8            343.4 +/- 3.8             782.0 to 810.5
+TT      full     525.3 +/- 33.4            236.8 +/- 12.2            538.9 to 605.0
+TT      reduced  541.6 +/- 25.1            250.9 +/- 3.9             566.6 to 605.3
+FF      full     413.7 +/- 47.5            193.8 +/- 15.3            421.2 to 503.2
+FF      reduced  425.5 +/- 38.5            198.8 +/- 6.3             441.7 to 494.8
 ======  =======  ========================  ========================  ==========================
 
 Supplies and bumps
@@ -506,8 +506,8 @@ The sign-off counts each slice with the 113.2 mW of the slice's own run, so the 
 =======  ===============  ====================  ================  ================
 Outline  Power (TT)       Current of each rail  Mean, VDD bump    Mean, VSS bump
 =======  ===============  ====================  ================  ================
-full     915.1 mW         1.3073 A              6.60 mA           6.60 mA
-reduced  915.5 mW         1.3078 A              7.43 mA           6.61 mA
+full     915.5 mW         1.3078 A              6.61 mA           6.61 mA
+reduced  914.7 mW         1.3068 A              7.42 mA           6.60 mA
 =======  ===============  ====================  ================  ================
 
 Static IR drop
@@ -517,19 +517,27 @@ The specification's 3% of the supply on each rail is shared between the levels, 
 and 2.2% for the top (specification, Power and IR drop). The slice's figure is the sign-off's, with
 the slice's M5 straps held at the supply. The top's is the project's own grid analysis, which feeds
 the grid at the bumps above and spreads each slice's current over its straps. Their sum adds the
-worst point of each level, which lie in different places, so it bounds the drop at any cell from
-above. Like the currents, these figures are estimates.
+worst point of each level, which lie in different places. It is no bound: the slice draws much of its
+current on a few straps near its twiddle SRAMs and multipliers, and at slice 0's twiddle SRAM the
+flat analysis reads 13.4 mV on VSS in both outlines against 10.6 mV for the own analysis on that
+slice's straps and the slice's worst together, over the sum on VSS of the reduced outline. The flat sign-off's drop check judges the top with the routed slice merged into each instance,
+every cell's and SRAM's current on its own supply pins, fed at the bumps above, against the whole
+3%. Like the currents, these figures are estimates.
 
 =====================  ==========  ==========  =============  =============  =====
 Level                  VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
 =====================  ==========  ==========  =============  =============  =====
 slice (sign-off)       0.50%       0.49%       0.50%          0.49%          0.8%
-top (own analysis)     1.52%       1.68%       1.69%          1.13%          2.2%
-sum                    2.02%       2.17%       2.19%          1.62%          3%
+top (own analysis)     1.54%       1.64%       1.70%          1.15%          2.2%
+sum                    2.04%       2.13%       2.20%          1.64%          3%
+flat sign-off          1.83%       1.91%       1.84%          1.92%          3%
 =====================  ==========  ==========  =============  =============  =====
 
-The sign-off's own analysis of the top reads 7.72% (VDD) and 7.57% (VSS) in the full outline and
-7.33% and 6.97% in the reduced one. It feeds each slice at the midpoint of each of its M5 supply
+The flat figures of the full outline come from run 22, whose layout is the one that run 23 built, and
+those of the reduced outline from a partial run on run 23's build; neither flat run has a whole-run
+verdict. On both nets of the full outline the flat worst point is a supply pin of one SRAM in slice 0
+(``u_engine.g_twiddle[1].u_table.u_macro``). The hierarchical sign-off's own analysis of the top
+reads 7.63% (VDD) and 7.54% (VSS) in the full outline and 7.27% and 6.88% in the reduced one. It feeds each slice at the midpoint of each of its M5 supply
 straps, one line of feed points across the slice, so the strap pieces and cuts next to them and the
 top's M6 and V6 on that line carry many times the current that the slice draws there (runs 19 and
 20 trace it). That check stays on the list of open items, and the figures above stand in for it.

@@ -74,3 +74,7 @@ lanes' registers declared from bit 0).
    "`21 <21-reduced-scan-links.rst>`__", "top", "16", "route reduced, chains before placement", "+21.9", "0", "+15.5", "0", "0", "26,748", "88%"
    "`22 <22-flat-layout.rst>`__", "top", "16", "sign-off full, regridded, 30 ps margin, OPEN (ir)", "+15.4 so", "0", "+16.3 so", "0", "0", "30,387", "84%"
    "`22 <22-flat-layout.rst>`__", "block", "16", "flat sign-off full, timing, placement and power", "+5.6 so", "0", "+12.1 so", "0", "0", "n/a", "n/a"
+   "`23 <23-release-1.1.rst>`__", "slice", "16", "release sign-off, PASS", "+34.9 so", "0", "+12.1 so", "0", "0", "39,998", "52.7%"
+   "`23 <23-release-1.1.rst>`__", "top", "16", "release sign-off full, OPEN (ir)", "+15.4 so", "0", "+16.3 so", "0", "0", "30,387", "84%"
+   "`23 <23-release-1.1.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+25.0 so", "0", "+15.3 so", "0", "0", "26,851", "88%"
+   "`23 <23-release-1.1.rst>`__", "block", "16", "flat sign-off full / reduced, stopped, no verdict", "+5.6 / +3.7 so", "0", "+12.1 so", "n/a", "n/a", "n/a", "n/a"
