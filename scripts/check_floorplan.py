@@ -25,7 +25,12 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # utilization may lie up to 5 points under the planned figure, and never more than 2 over it.
 UTILIZATION_BELOW = 0.05
 UTILIZATION_ABOVE = 0.02
-TOLERANCE_UM = 0.05
+# A limit of the specification, one-sided (the channels between slices, a keep-out) or exact (the outline,
+# pins that the outlines share), takes no tolerance beyond the rounding of coordinates read as microns.
+ROUNDING_UM = 1e-6
+# Macros inside the slice stand on the placement grid of sites and row pairs, so their edges and the
+# channels between them come within this of the planned figures by design.
+GRID_TOLERANCE_UM = 0.05
 ROW_PAIR_UM = 0.54
 
 
@@ -150,8 +155,8 @@ def check_keepouts(report, layout, sizes, macros, halo):
         x, y = place
         width, height = sizes[master]
         for left, bottom, right, top in boxes:
-            if x < right + halo - TOLERANCE_UM and x + width > left - halo + TOLERANCE_UM \
-                    and y < top + halo - TOLERANCE_UM and y + height > bottom - halo + TOLERANCE_UM:
+            if x < right + halo - ROUNDING_UM and x + width > left - halo + ROUNDING_UM \
+                    and y < top + halo - ROUNDING_UM and y + height > bottom - halo + ROUNDING_UM:
                 crowded.append(plain(name))
                 break
     report.check("keep-outs", not crowded, f"{len(crowded)} cells within {halo} um of a macro" + (f", such as {crowded[0]}" if crowded else ""))
@@ -245,16 +250,16 @@ def check_slice(report, layout, settings, sizes):
         return
     margin = float(settings["core_margin"])
     boxes = sorted(((layout.box(name, sizes), layout.components[name][2], plain(name)) for name in buffers), key=lambda item: item[0][0])
-    south = all(abs(box[1] - margin) <= TOLERANCE_UM for box, _, _ in boxes)
+    south = all(abs(box[1] - margin) <= GRID_TOLERANCE_UM for box, _, _ in boxes)
     report.check("buffer macros on the south edge", south, f"lowest edges at {sorted({round(box[1], 3) for box, _, _ in boxes})} um, core at {margin} um")
     orients = [orient for _, orient, _ in boxes]
     report.check("buffer macro orientation", orients == ["FN", "N"] * 4, f"west to east {' '.join(orients)}, wanted FN N four times (mirrored left)")
     channel = float(settings["sram_channel"])
     gaps = [boxes[i + 1][0][0] - boxes[i][0][2] for i in range(7)]
     channels, backs = gaps[0::2], gaps[1::2]
-    report.check("buffer channels", all(abs(gap - channel) <= TOLERANCE_UM for gap in channels),
+    report.check("buffer channels", all(abs(gap - channel) <= GRID_TOLERANCE_UM for gap in channels),
                  f"{', '.join(f'{gap:.2f}' for gap in channels)} um, wanted {channel}")
-    report.check("pairs back to back", all(abs(gap) <= TOLERANCE_UM for gap in backs), f"gaps {', '.join(f'{gap:.2f}' for gap in backs)} um")
+    report.check("pairs back to back", all(abs(gap) <= ROUNDING_UM for gap in backs), f"gaps {', '.join(f'{gap:.2f}' for gap in backs)} um")
     order = settings["buffer_order"].split()
     patterns = dict(zip(*[iter(re.findall(r"\{[^}]*\}|\S+", settings["buffer_macros"]))] * 2))
     named = []
@@ -265,7 +270,7 @@ def check_slice(report, layout, settings, sizes):
     report.check("buffer pair order", all(named), f"west to east {' '.join(order)}")
     pair = sorted(((layout.box(name, sizes), layout.components[name][2]) for name in twiddles), key=lambda item: item[0][0])
     gap = pair[1][0][0] - pair[0][0][2]
-    facing = [orient for _, orient in pair] == ["FN", "N"] and abs(gap - float(settings["twiddle_channel"])) <= TOLERANCE_UM
+    facing = [orient for _, orient in pair] == ["FN", "N"] and abs(gap - float(settings["twiddle_channel"])) <= GRID_TOLERANCE_UM
     report.check("twiddle pair", facing, f"{pair[0][1]} {pair[1][1]} with a {gap:.2f} um channel, wanted FN N and {settings['twiddle_channel']}")
     above = min(box[1] for box, _ in pair) >= max(box[3] for box, _, _ in boxes)
     report.check("twiddle pair in the logic band", above, "above the buffer row" if above else "overlaps the buffer row")
@@ -288,7 +293,7 @@ def check_top(report, layout, settings, sizes, variant):
     height = float(settings["die_height"]) - (float(settings["north_strip"]) if variant == "reduced" else 0.0)
     width = float(settings["die_width"])
     die = (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1])
-    report.check("outline", abs(die[0] - width) <= TOLERANCE_UM and abs(die[1] - height) <= TOLERANCE_UM,
+    report.check("outline", abs(die[0] - width) <= ROUNDING_UM and abs(die[1] - height) <= ROUNDING_UM,
                  f"{die[0]:.2f} x {die[1]:.2f} um, wanted {width:g} x {height:g} ({variant})")
     slices = sorted((layout.box(name, sizes), layout.components[name][2], plain(name))
                     for name, (master, _, _, _) in layout.components.items() if master == "cfr_slice")
@@ -305,7 +310,7 @@ def check_top(report, layout, settings, sizes, variant):
     report.check("north row mirrored about x", all(orient == "FS" for _, orient, _ in north), " ".join(orient for _, orient, _ in north))
     channel = float(settings["slice_channel"])
     gaps = [row[i + 1][0][0] - row[i][0][2] for row in (south, north) for i in range(3)]
-    report.check("channels", all(gap <= channel + TOLERANCE_UM for gap in gaps), f"{', '.join(f'{gap:.2f}' for gap in gaps)} um, at most {channel}")
+    report.check("channels", all(gap <= channel + ROUNDING_UM for gap in gaps), f"{', '.join(f'{gap:.3f}' for gap in gaps)} um, at most {channel}")
     spine = min(box[1] for box, _, _ in north) - max(box[3] for box, _, _ in south)
     wanted = float(settings["spine"]) - (float(settings["north_strip"]) if variant == "reduced" else 0.0)
     # the slices stand on row pairs of the top, 0.54 um apart
@@ -336,7 +341,7 @@ def check_top(report, layout, settings, sizes, variant):
         partner = layout.pins.get(f"fab_out_data[{match[1]}]") if match else None
         if partner and pin["place"] and partner["place"]:
             offsets.append(abs(pin["place"][0] - partner["place"][0]))
-    report.check("fabric pins aligned", offsets and max(offsets) <= TOLERANCE_UM,
+    report.check("fabric pins aligned", offsets and max(offsets) <= ROUNDING_UM,
                  f"{len(offsets)} bit pairs, largest x offset {max(offsets, default=0):.3f} um")
     layers = set(settings["pin_layers"].split())
     check_routing_layers(report, settings, layout, ROOT / "signoff/ofdm_cfr.limits.toml", layers)
@@ -357,7 +362,7 @@ def check_kept_pins(report, layout, other_path):
             moved.append(name)
             continue
         if other.side(pin["place"]) == "top":
-            if abs(mine["place"][0] - pin["place"][0]) > TOLERANCE_UM or layout.side(mine["place"]) != "top":
+            if abs(mine["place"][0] - pin["place"][0]) > ROUNDING_UM or layout.side(mine["place"]) != "top":
                 shifted.append(name)
         elif mine["place"] != pin["place"] or mine["layers"] != pin["layers"]:
             moved.append(name)

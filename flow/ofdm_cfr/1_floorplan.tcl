@@ -24,8 +24,6 @@ source $platform/openRoad/make_tracks.tcl
 set slice [[ord::get_db] findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
-set row_width [expr {4 * $slice_width + 3 * $slice_channel}]
-set west [expr {($die_width - $row_width) / 2}]
 set spine_bottom [expr {$south_margin + $slice_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 if {$spine_top + $slice_height > $die_height - $core_margin} {
@@ -75,13 +73,20 @@ proc place_slice {pattern x y orientation} {
   }
 }
 
+# The slices of a row stand one pitch apart: the slice's width and the channel, rounded down onto the
+# column grid, so that no channel is wider than the specification's slice_channel. The row is centred.
+set pitch [expr {([ord::microns_to_dbu [expr {$slice_width + $slice_channel}]] / $column_grid) * $column_grid}]
+set row_width [expr {4 * $slice_width + 3 * ([ord::dbu_to_microns $pitch] - $slice_width)}]
+set west [ord::microns_to_dbu [on_grid [expr {($die_width - $row_width) / 2}] $core_x $column_grid]]
+puts "slices: pitch [ord::dbu_to_microns $pitch] um, channels [expr {[ord::dbu_to_microns $pitch] - $slice_width}] um"
+
 set south_y [on_grid $south_margin $core_y $row_pair]
 set north_y [expr {[on_grid [expr {$spine_top + $slice_height}] $core_y $row_pair] - $slice_height}]
 foreach row {south north} y [list $south_y $north_y] orientation {R0 MX} {
   set x $west
   foreach pattern [dict get $slice_instances $row] {
-    place_slice $pattern [on_grid $x $core_x $column_grid] $y $orientation
-    set x [expr {$x + $slice_width + $slice_channel}]
+    place_slice $pattern [ord::dbu_to_microns $x] $y $orientation
+    incr x $pitch
   }
 }
 puts "slices: south row at $south_y um, north row at $north_y um, spine [expr {$north_y - $south_y - $slice_height}] um"
