@@ -11,6 +11,7 @@ VARIANT ?= full
 
 # slice
 SLICE_OUT ?= $(BUILD)/cfr_slice
+SLICE_METAL = $(SLICE_OUT)/slice_metal.txt
 SLICE_VARS ?= flow/cfr_slice.vars.tcl
 SLICE_RTL ?= $(shell python3 scripts/design_files.py --print designs/cfr_slice.json)
 SLICE_ENV = FLOW_LEVEL=cfr_slice FLOW_RESULTS=$(SLICE_OUT) FLOW_VARS=$(SLICE_VARS) \
@@ -31,7 +32,7 @@ TOP_ENV = FLOW_LEVEL=ofdm_cfr FLOW_RESULTS=$(TOP_LAYOUT) FLOW_VARS=$(TOP_VARS) F
   FLOW_NETLIST=$(TOP_OUT)/1_synth.v \
   FLOW_THREADS=$(PNR_THREADS) FLOW_SDC=constraints/ofdm_cfr.func.sdc FLOW_SHIFT_SDC=constraints/ofdm_cfr.shift.sdc \
   FLOW_BLOCK_VIEWS="$(SLICE_OUT)/views/cfr_slice.lef $(SLICE_OUT)/views/cfr_slice_SS.lib" \
-  FLOW_SCAN_ORDER=$(TOP_SCAN_ORDER)
+  FLOW_SCAN_ORDER=$(TOP_SCAN_ORDER) FLOW_SLICE_METAL=$(SLICE_METAL)
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice image-slice equiv-slice early-slice check-slice \
   views-slice synth-top floorplan-top place-top cts-top route-top gds-top image-top early-top check-top signoff signoff-slice signoff-top \
@@ -127,7 +128,13 @@ $(TOP_LAYOUT)/2_2_scan.odb: $(TOP_LAYOUT)/2_1_floorplan.odb flow/ofdm_cfr/2_scan
 $(TOP_LAYOUT)/2_3_pdn.odb: $(TOP_LAYOUT)/2_2_scan.odb flow/ofdm_cfr/3_pdn.tcl
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_3_pdn.odb flow/ofdm_cfr/4_place.tcl flow/scan_stitch.tcl constraints/ofdm_cfr.func.sdc
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb flow/ofdm_cfr/5_cts.tcl
-$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/4_cts.odb flow/ofdm_cfr/6_route.tcl
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/4_cts.odb flow/ofdm_cfr/6_route.tcl $(SLICE_METAL)
+
+# the routed slice's wires below the top's wires, which the top's route stage lays under each slice for its
+# repairs on extracted wires
+$(SLICE_METAL): $(SLICE_OUT)/7_eco.odb scripts/slice_metal.py
+	python3 scripts/slice_metal.py $(SLICE_OUT)/7_eco.def --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	  --layers M3 M4 M5 --out $@
 
 # the reduced outline is a late change of the full one and keeps its scan chains
 ifeq ($(VARIANT),reduced)

@@ -139,6 +139,93 @@ proc save_stage {name} {
   write_def $results/$name.def
 }
 
+# the slices' metal under the top's wires
+# A slice's abstract covers M1 to M5 with one obstruction, so that extraction finds no metal under the top's
+# wires over a slice, where the flat layout has the slice's own wires. While extract_with_slice_metal is in
+# force, each extraction first lays the routed slice's signal wires on those layers (scripts/slice_metal.py)
+# under every slice instance, as special wires of a net of their own that no pin joins, and takes them out
+# again when it has ended. They lie inside the obstruction, at least a micron from the slice's outline and
+# pins. Only the extraction sees them: the router and the placement checks would take them for faults.
+proc extract_with_slice_metal {file} {
+  if {[info commands flow_extract_parasitics] ne ""} {
+    error "extract_with_slice_metal is already in force"
+  }
+  set ::slice_metal_file $file
+  set ::slice_metal_extractions 0
+  rename extract_parasitics flow_extract_parasitics
+  proc extract_parasitics {args} {
+    add_slice_metal $::slice_metal_file
+    set failed [catch {flow_extract_parasitics {*}$args} result options]
+    remove_slice_metal
+    incr ::slice_metal_extractions
+    return -options $options $result
+  }
+}
+
+proc extract_without_slice_metal {} {
+  rename extract_parasitics {}
+  rename flow_extract_parasitics extract_parasitics
+  puts "slice metal: laid under $::slice_metal_extractions extractions"
+}
+
+proc add_slice_metal {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set rects {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] ne "#" && [llength $line] == 5} {
+      lappend rects $line
+    }
+  }
+  close $in
+  if {![llength $rects]} {
+    error "no slice metal in $file"
+  }
+  set net [odb::dbNet_create $block slice_metal]
+  $net setSpecial
+  $net setSigType SIGNAL
+  set wire [odb::dbSWire_create $net ROUTED]
+  set layers {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach rect $rects {
+      lassign $rect layer left bottom right top
+      if {![dict exists $layers $layer]} {
+        dict set layers $layer [$tech findLayer $layer]
+      }
+      switch $orient {
+        R0 {lassign [list $left $bottom $right $top] x1 y1 x2 y2}
+        MX {lassign [list $left [expr {$height - $top}] $right [expr {$height - $bottom}]] x1 y1 x2 y2}
+        MY {lassign [list [expr {$width - $right}] $bottom [expr {$width - $left}] $top] x1 y1 x2 y2}
+        R180 {lassign [list [expr {$width - $right}] [expr {$height - $top}] [expr {$width - $left}] [expr {$height - $bottom}]] x1 y1 x2 y2}
+        default {error "slice [$inst getName] stands in orientation $orient"}
+      }
+      odb::dbSBox_create $wire [dict get $layers $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
+      incr count
+    }
+  }
+  if {!$::slice_metal_extractions} {
+    puts "slice metal: $count rectangles under the slices, from $file"
+  }
+}
+
+proc remove_slice_metal {} {
+  set net [[ord::get_db_block] findNet slice_metal]
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+
 # supply check
 proc check_supplies {} {
   set open_supplies 0

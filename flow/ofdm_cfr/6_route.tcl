@@ -28,6 +28,10 @@ report_tns
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $router_iterations
 
+# From here to the fill each extraction lays the slices' own wires under the top's wires over them, so
+# that it loads those wires as the flat layout does (extract_with_slice_metal).
+extract_with_slice_metal $::env(FLOW_SLICE_METAL)
+
 # scan enable and scan mode slew on the routed wires
 # The tree was built on estimated wires, so it is repaired again on the extracted ones, with the case
 # analysis lifted as at placement. Placement kept its cells from the sizing of later stages, and this
@@ -57,6 +61,7 @@ repair_on_routed_wires -extract_args [list -ext_model_file $platform/rcx_pattern
   -setup_margin $setup_margin -hold_margin $hold_margin -route_args [list -droute_end_iter $router_iterations]
 
 # fill
+extract_without_slice_metal
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -65,10 +70,19 @@ check_placement
 save_stage 6_final
 write_verilog $results/6_final.v
 
-# timing on the extracted wires
+# timing on the extracted wires, with the slices as abstracts as the top's sign-off reads them
 extract_routed_wires $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
 write_failing_paths $results/failing_paths.tsv
+
+# and with the slices' metal under the top's wires
+extract_with_slice_metal $::env(FLOW_SLICE_METAL)
+extract_routed_wires $platform/rcx_patterns.rules
+extract_without_slice_metal
+puts "with the slices' metal:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
