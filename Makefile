@@ -210,9 +210,91 @@ signoff-flat-both:
 	echo "flat sign-off exit codes: full $$full_rc, reduced $$reduced_rc"; \
 	test $$full_rc -eq 0 -a $$reduced_rc -eq 0
 
+# the flat layouts' physical checks in make signoff: groups of sign-off checks on the flat layout of both
+# outlines, all side by side, each group in a folder of its own (ofdm_cfr_flat-VARIANT.GROUP); fails if a
+# group fails or a check of it did not pass. Their order and grouping follow the check times of the whole
+# flat runs: the timing sessions, the activity for power and the router's check are the long ones.
+FLAT_GROUPS := timing=parasitics,slack,corners,electrical power=power,ir physical=placement,macros,grid,routing \
+  layout=equiv,lvs,drc
+# the reduced outline's layout group also compares it with the full outline's (frozen)
+FLAT_FROZEN_GROUP := layout
+# two tools at a time in a group, but one timing session at a time, each holding about 6 GB
+FLAT_GROUP_OPTIONS ?= -j 2
+FLAT_GROUP_OPTIONS_timing ?= -j 1
+FLAT_GROUP_OUT = $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).$(FLAT_GROUP)
+
+.PHONY: signoff-flat-group signoff-flat-groups
+signoff-flat-group: flat $(TOP_LAYOUT)/6_final.gds
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --only $(FLAT_CHECKS) \
+	  --out $(FLAT_GROUP_OUT) $(or $(FLAT_GROUP_OPTIONS_$(FLAT_GROUP)),$(FLAT_GROUP_OPTIONS)) > $(FLAT_GROUP_OUT).log 2>&1 \
+	  || { cat $(FLAT_GROUP_OUT).log; exit 1; }
+	cat $(FLAT_GROUP_OUT).log
+	for check in $$(echo $(FLAT_CHECKS) | tr , ' '); do \
+	  grep -q "^PASS  $$check " $(FLAT_GROUP_OUT).log || { echo "flat $(VARIANT) $(FLAT_GROUP): $$check did not pass"; exit 1; }; \
+	done
+
+signoff-flat-groups:
+	$(MAKE) --no-print-directory flat gds-top VARIANT=full
+	$(MAKE) --no-print-directory flat gds-top VARIANT=reduced
+	mkdir -p $(SIGNOFF_OUT)
+	pids=; \
+	for variant in full reduced; do \
+	  for group in $(FLAT_GROUPS); do \
+	    name=$${group%%=*}; checks=$${group#*=}; \
+	    if [ $$variant = reduced ] && [ $$name = $(FLAT_FROZEN_GROUP) ]; then checks=$$checks,frozen; fi; \
+	    log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$$variant.$$name.make.log; \
+	    ( start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory signoff-flat-group VARIANT=$$variant FLAT_GROUP=$$name FLAT_CHECKS=$$checks \
+	        > $$log 2>&1; then rc=0; else rc=$$?; fi; \
+	      echo "flat $$variant $$name: exit $$rc after $$(( ($$(date +%s) - start) / 60 )) min" >> $$log; exit $$rc ) & \
+	    pids="$$pids $$!"; sleep 30; \
+	  done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for variant in full reduced; do for group in $(FLAT_GROUPS); do \
+	  log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$$variant.$${group%%=*}.make.log; \
+	  grep -h -e "^[A-Z/]\{2,7\}  " -e "^SIGNOFF" -e "did not pass" -e "^flat " $$log || true; \
+	done; done; \
+	echo "flat groups: $$failed failed"; \
+	test $$failed -eq 0
+
+# the top's nets over the slices: their capacitance in the top's and in the flat extraction, and their
+# delay on the two levels' parasitics and on the flat extraction, by layer
+CROSS_OUT = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)/crossing
+CROSS_FLAT_SPEF = $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).timing/parasitics/SS.spef
+CROSS_ENV = CROSS_CORNER=SS CROSS_NETS=$(CROSS_OUT)/nets.txt FLOW_THREADS=$(PNR_THREADS) \
+  CROSS_SLICE_NETLIST=$(SIGNOFF_OUT)/cfr_slice/layout/final.v CROSS_SLICE_SPEF=$(SIGNOFF_OUT)/cfr_slice/parasitics/SS.spef \
+  CROSS_TOP_NETLIST=$(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)/layout/final.v \
+  CROSS_TOP_SPEF=$(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)/parasitics/SS.spef \
+  CROSS_FLAT_NETLIST=$(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).timing/layout/final.v CROSS_FLAT_SPEF=$(CROSS_FLAT_SPEF)
+CROSS_TABLE = python3 scripts/crossing_nets.py $(TOP_LAYOUT)/6_final.def --lef $(SLICE_OUT)/views/cfr_slice.lef \
+  --top-spef $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)/parasitics/SS.spef --flat-spef $(CROSS_FLAT_SPEF)
+
+.PHONY: crossing-nets
+crossing-nets:
+	mkdir -p $(CROSS_OUT)
+	$(CROSS_TABLE) --list $(CROSS_OUT)/nets.txt > /dev/null
+	for parasitics in levels flat; do \
+	  $(CROSS_ENV) CROSS_PARASITICS=$$parasitics CROSS_OUT=$(CROSS_OUT)/delays_$$parasitics.tsv \
+	    $(PNR) flow/crossing_delays.tcl > $(CROSS_OUT)/delays_$$parasitics.log 2>&1 \
+	    || { tail -20 $(CROSS_OUT)/delays_$$parasitics.log; exit 1; }; \
+	  grep "^crossing delays" $(CROSS_OUT)/delays_$$parasitics.log; \
+	done
+	$(CROSS_TABLE) --top-delays $(CROSS_OUT)/delays_levels.tsv --flat-delays $(CROSS_OUT)/delays_flat.tsv \
+	  --nets $(CROSS_OUT)/nets.tsv --title "ofdm_cfr-$(VARIANT)" --table $(CROSS_OUT)/table.rst
+
+# the flat layouts' constraint audits and goals, outside make signoff: each asks the timer about every port
+# on the flat netlist, about two hours and a half a mode; one outline at a time by default
+FLAT_AUDIT_CHECKS := constrained,clocks,exceptions,sdc,goals
+.PHONY: signoff-flat-audits
+signoff-flat-audits: flat $(TOP_LAYOUT)/6_final.gds
+	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --only $(FLAT_AUDIT_CHECKS) \
+	  --out $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).audits $(SIGNOFF_FLAT_OPTIONS)
+
 # pictures of each net's drop over the die from the flat sign-off's drop analysis, for the README;
 # IR_MAP_RUN names the sign-off folder, such as that of a partial run (--only ir)
-IR_MAP_RUN ?= $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)
+IR_MAP_RUN ?= $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).power
 .PHONY: ir-map
 ir-map:
 	python3 scripts/ir_map.py $(IR_MAP_RUN)/ir/VDD.voltage.csv --width 896 --height $(IR_TOP_HEIGHT) \
@@ -220,10 +302,12 @@ ir-map:
 	python3 scripts/ir_map.py $(IR_MAP_RUN)/ir/VSS.voltage.csv --width 896 --height $(IR_TOP_HEIGHT) \
 	  --volts 0.7 --ground --scale 2 --out doc/images/flat_ir_$(VARIANT)_vss.png
 
-# the constraints as the hierarchical and the flat sign-off resolved them
+# the constraints as the hierarchical and the flat sign-off resolved them, from the timing sessions of
+# the flat layout's timing group
+FLAT_TIMING_RUN = $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).timing
 .PHONY: compare-constraints compare-constraints-demo
 compare-constraints:
-	python3 scripts/compare_constraints.py $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT) $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)
+	python3 scripts/compare_constraints.py $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT) $(FLAT_TIMING_RUN)
 
 # the comparison must fail when the flat run has lost one port budget
 CONSTRAINTS_DEMO = $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)-constraints-demo
@@ -231,7 +315,7 @@ compare-constraints-demo:
 	rm -rf $(CONSTRAINTS_DEMO)
 	for mode in func shift; do for corner in SS TT FF; do \
 	  mkdir -p $(CONSTRAINTS_DEMO)/timing/$$mode/$$corner; \
-	  cp $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT)/timing/$$mode/$$corner/sta.tsv $(CONSTRAINTS_DEMO)/timing/$$mode/$$corner; \
+	  cp $(FLAT_TIMING_RUN)/timing/$$mode/$$corner/sta.tsv $(CONSTRAINTS_DEMO)/timing/$$mode/$$corner; \
 	done; done
 	sed -i '0,/^sdc\tset_input_delay/{/^sdc\tset_input_delay/d}' $(CONSTRAINTS_DEMO)/timing/func/SS/sta.tsv
 	if python3 scripts/compare_constraints.py $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT) $(CONSTRAINTS_DEMO) \
@@ -301,8 +385,9 @@ SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
   ir-top:VARIANT=full ir-top:VARIANT=reduced ir-feed:VARIANT=full ir-feed:VARIANT=reduced \
   vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo \
-  flat:VARIANT=full flat:VARIANT=reduced flat-demo signoff-flat-both \
-  compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo
+  flat:VARIANT=full flat:VARIANT=reduced flat-demo signoff-flat-groups \
+  compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo \
+  crossing-nets:VARIANT=full crossing-nets:VARIANT=reduced
 
 signoff:
 	passed=0; failed=0; \
@@ -420,6 +505,9 @@ scan-shift-top-demo: scan-shift-top
 
 # flat timing of the block across the slice boundary, from the sign-off runs' netlists and parasitics,
 # one session for each mode and corner
+# It reads the top's extraction, which sees the slices as abstracts, and leaves the port paths out, so it
+# is blind to the load that the slices' metal adds to the top's wires over them; the flat layout's timing
+# group (signoff-flat-groups) reads the flat extraction, and crossing-nets tells the difference.
 FLAT_RUNS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
 FLAT_SLICE := $(SIGNOFF_OUT)/cfr_slice
 FLAT_TOP = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
