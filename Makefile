@@ -210,12 +210,18 @@ signoff-flat-both:
 	echo "flat sign-off exit codes: full $$full_rc, reduced $$reduced_rc"; \
 	test $$full_rc -eq 0 -a $$reduced_rc -eq 0
 
-# the flat layouts' physical checks in make signoff: groups of sign-off checks on the flat layout of both
-# outlines, all side by side, each group in a folder of its own (ofdm_cfr_flat-VARIANT.GROUP); fails if a
-# group fails or a check of it did not pass. Their order and grouping follow the check times of the whole
-# flat runs: the timing sessions, the activity for power and the router's check are the long ones.
-FLAT_GROUPS := timing=parasitics,slack,corners,electrical power=power,ir physical=placement,macros,grid,routing \
-  layout=equiv,lvs,drc
+# the flat layouts' physical and timing checks in make signoff: groups of sign-off checks on the flat layout of
+# both outlines, each group in a folder of its own (ofdm_cfr_flat-VARIANT.GROUP); fails if a group fails or a check
+# of it did not pass. Each group's sign-off process reads the flat layout for itself, so the groups' memory adds
+# up: a group starts while the estimated peaks of the running groups and its own (FLAT_GROUP_GB, in GB, the
+# groups' peak resident memory in run 24) fit FLAT_MEMORY_GB, the first in FLAT_GROUPS order that fits. All eight
+# at once ran the machine (47 GB) out of memory in run 24.
+FLAT_GROUPS := physical=placement,macros,grid,routing layout=equiv,lvs,drc power=power,ir \
+  timing=parasitics,slack,corners,electrical
+FLAT_VARIANTS := full reduced
+FLAT_GROUP_GB := full.physical=21 full.layout=25 full.power=12 full.timing=11 \
+  reduced.physical=21 reduced.layout=33 reduced.power=12 reduced.timing=11
+FLAT_MEMORY_GB ?= 44
 # the reduced outline's layout group also compares it with the full outline's (frozen)
 FLAT_FROZEN_GROUP := layout
 # two tools at a time in a group, but one timing session at a time, each holding about 6 GB
@@ -235,24 +241,37 @@ signoff-flat-group: flat $(TOP_LAYOUT)/6_final.gds
 	done
 
 signoff-flat-groups:
-	$(MAKE) --no-print-directory flat gds-top VARIANT=full
-	$(MAKE) --no-print-directory flat gds-top VARIANT=reduced
+	$(foreach variant,$(FLAT_VARIANTS),$(MAKE) --no-print-directory flat gds-top VARIANT=$(variant);)
 	mkdir -p $(SIGNOFF_OUT)
-	pids=; \
-	for variant in full reduced; do \
-	  for group in $(FLAT_GROUPS); do \
-	    name=$${group%%=*}; checks=$${group#*=}; \
+	pending=; \
+	for group in $(FLAT_GROUPS); do for variant in $(FLAT_VARIANTS); do pending="$$pending $$variant.$$group"; done; done; \
+	declare -A held; used=0; failed=0; \
+	while [ -n "$$pending" ]; do \
+	  started=; left=; \
+	  for job in $$pending; do \
+	    variant=$${job%%.*}; rest=$${job#*.}; name=$${rest%%=*}; checks=$${rest#*=}; \
+	    gb=$$(echo "$(FLAT_GROUP_GB)" | tr ' ' '\n' | sed -n "s/^$$variant\.$$name=//p"); \
+	    test -n "$$gb" || { echo "no memory estimate for $$variant.$$name"; exit 1; }; \
+	    if [ $${#held[@]} -gt 0 ] && [ $$((used + gb)) -gt $(FLAT_MEMORY_GB) ]; then left="$$left $$job"; continue; fi; \
 	    if [ $$variant = reduced ] && [ $$name = $(FLAT_FROZEN_GROUP) ]; then checks=$$checks,frozen; fi; \
 	    log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$$variant.$$name.make.log; \
+	    echo "$$(date +%H:%M:%S) flat $$variant $$name starts, $$gb GB beside $$used GB"; \
 	    ( start=$$(date +%s); \
 	      if $(MAKE) --no-print-directory signoff-flat-group VARIANT=$$variant FLAT_GROUP=$$name FLAT_CHECKS=$$checks \
 	        > $$log 2>&1; then rc=0; else rc=$$?; fi; \
 	      echo "flat $$variant $$name: exit $$rc after $$(( ($$(date +%s) - start) / 60 )) min" >> $$log; exit $$rc ) & \
-	    pids="$$pids $$!"; sleep 30; \
+	    held[$$!]=$$gb; used=$$((used + gb)); started=1; \
 	  done; \
+	  pending=$$left; \
+	  if [ -z "$$started" ] || [ -z "$$pending" ]; then \
+	    if wait -n -p done_pid; then :; else failed=$$((failed + 1)); fi; \
+	    used=$$((used - held[$$done_pid])); unset "held[$$done_pid]"; \
+	  fi; \
 	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
-	for variant in full reduced; do for group in $(FLAT_GROUPS); do \
+	while [ $${#held[@]} -gt 0 ]; do \
+	  if wait -n -p done_pid; then :; else failed=$$((failed + 1)); fi; unset "held[$$done_pid]"; \
+	done; \
+	for variant in $(FLAT_VARIANTS); do for group in $(FLAT_GROUPS); do \
 	  log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$$variant.$${group%%=*}.make.log; \
 	  grep -h -e "^[A-Z/]\{2,7\}  " -e "^SIGNOFF" -e "did not pass" -e "^flat " $$log || true; \
 	done; done; \
@@ -284,9 +303,9 @@ crossing-nets:
 	$(CROSS_TABLE) --top-delays $(CROSS_OUT)/delays_levels.tsv --flat-delays $(CROSS_OUT)/delays_flat.tsv \
 	  --nets $(CROSS_OUT)/nets.tsv --title "ofdm_cfr-$(VARIANT)" --table $(CROSS_OUT)/table.rst
 
-# the flat layouts' constraint audits and goals, outside make signoff: each asks the timer about every port
-# on the flat netlist, about two hours and a half a mode; one outline at a time by default
-FLAT_AUDIT_CHECKS := constrained,clocks,exceptions,sdc,goals
+# the flat layouts' constraint audits and goals, outside make signoff: each audit asks the timer about
+# every port on the flat netlist; the testbench and placement checks give the goals their figures
+FLAT_AUDIT_CHECKS := constrained,clocks,exceptions,sdc,bench,placement,goals
 .PHONY: signoff-flat-audits
 signoff-flat-audits: flat $(TOP_LAYOUT)/6_final.gds
 	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --only $(FLAT_AUDIT_CHECKS) \
