@@ -393,7 +393,7 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 23, the clean ``make signoff`` of release 1.1 (commit 1e068c6), unless another
+section come from run 24, the clean ``make signoff`` of release 1.2 (commit a58ee0a), unless another
 run is named.
 
 =========  ============  ==========  ======================  ====================
@@ -404,8 +404,9 @@ reduced    896 x 364.53  326,619     y = 171.72 to 192.78    y = 192.78 to 359.6
 =========  ============  ==========  ======================  ====================
 
 The south row of slices stands at y = 4.86 to 171.72 in both outlines. The slices' lower left corners
-lie at x = 10.152, 232.092, 454.032 and 675.972 in both rows, on the top's site grid and on the M3
-track pitch, and every slice's rows continue a pair of the top's rows.
+lie at x = 10.260, 232.092, 453.924 and 675.756 in both rows, 221.832 um apart, with channels of
+11.912 um, on the top's site grid and on the M3 track pitch, and every slice's rows continue a pair of
+the top's rows.
 
 Hand-off views
 --------------
@@ -474,12 +475,12 @@ figures are in ps.
 ======  =======  ========================  ========================  ==========================
 Corner  Outline  ``clk``, port registers   ``pclk``, port registers  ``clk``, every flip-flop
 ======  =======  ========================  ========================  ==========================
-SS      full     719.9 +/- 29.6            314.0 +/- 13.1            743.4 to 803.9
-SS      reduced  742.9 +/- 11.8            343.4 +/- 3.8             782.0 to 810.5
-TT      full     525.3 +/- 33.4            236.8 +/- 12.2            538.9 to 605.0
-TT      reduced  541.6 +/- 25.1            250.9 +/- 3.9             566.6 to 605.3
-FF      full     413.7 +/- 47.5            193.8 +/- 15.3            421.2 to 503.2
-FF      reduced  425.5 +/- 38.5            198.8 +/- 6.3             441.7 to 494.8
+SS      full     694.1 +/- 20.2            369.2 +/- 3.6             721.6 to 766.2
+SS      reduced  737.8 +/- 21.0            271.1 +/- 4.5             765.0 to 810.1
+TT      full     504.5 +/- 25.4            267.6 +/- 2.8             527.8 to 567.8
+TT      reduced  539.7 +/- 21.8            198.6 +/- 3.4             554.3 to 600.2
+FF      full     395.4 +/- 38.6            209.8 +/- 3.6             409.5 to 472.4
+FF      reduced  425.2 +/- 33.7            157.5 +/- 6.1             433.1 to 489.9
 ======  =======  ========================  ========================  ==========================
 
 Supplies and bumps
@@ -506,8 +507,8 @@ The sign-off counts each slice with the 113.2 mW of the slice's own run, so the 
 =======  ===============  ====================  ================  ================
 Outline  Power (TT)       Current of each rail  Mean, VDD bump    Mean, VSS bump
 =======  ===============  ====================  ================  ================
-full     915.5 mW         1.3078 A              6.61 mA           6.61 mA
-reduced  914.7 mW         1.3068 A              7.42 mA           6.60 mA
+full     915.3 mW         1.3076 A              6.60 mA           6.60 mA
+reduced  914.8 mW         1.3069 A              7.43 mA           6.60 mA
 =======  ===============  ====================  ================  ================
 
 Static IR drop
@@ -519,25 +520,26 @@ the slice's M5 straps held at the supply. The top's is the project's own grid an
 the grid at the bumps above and spreads each slice's current over its straps. Their sum adds the
 worst point of each level, which lie in different places. It is no bound: the slice draws much of its
 current on a few straps near its twiddle SRAMs and multipliers, and at slice 0's twiddle SRAM the
-flat analysis reads 13.4 mV on VSS in both outlines against 10.6 mV for the own analysis on that
-slice's straps and the slice's worst together, over the sum on VSS of the reduced outline. The flat sign-off's drop check judges the top with the routed slice merged into each instance,
-every cell's and SRAM's current on its own supply pins, fed at the bumps above, against the whole
-3%. Like the currents, these figures are estimates.
+flat analysis read 13.4 mV on VSS in both outlines of release 1.1 against 10.6 mV for the own
+analysis on that slice's straps and the slice's worst together, over the sum on VSS of the reduced
+outline. The flat power group's drop check judges the top with the routed slice merged into each
+instance, every cell's and SRAM's current on its own supply pins, fed at the bumps above, against the
+whole 3%. Like the currents, these figures are estimates.
 
 =====================  ==========  ==========  =============  =============  =====
 Level                  VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
 =====================  ==========  ==========  =============  =============  =====
 slice (sign-off)       0.50%       0.49%       0.50%          0.49%          0.8%
-top (own analysis)     1.54%       1.64%       1.70%          1.15%          2.2%
-sum                    2.04%       2.13%       2.20%          1.64%          3%
-flat sign-off          1.83%       1.91%       1.84%          1.92%          3%
+top (own analysis)     1.53%       1.64%       1.69%          1.15%          2.2%
+sum                    2.03%       2.13%       2.19%          1.64%          3%
+flat (power group)     1.83%       1.91%       1.84%          1.91%          3%
 =====================  ==========  ==========  =============  =============  =====
 
-The flat figures of the full outline come from run 22, whose layout is the one that run 23 built, and
-those of the reduced outline from a partial run on run 23's build; neither flat run has a whole-run
-verdict. On both nets of the full outline the flat worst point is a supply pin of one SRAM in slice 0
+The flat figures come from the flat layouts' power groups of run 24, the reduced outline's run again
+on run 24's build (``runs/24-release-1.2.rst``); neither flat layout has a whole-run verdict. On both
+nets of the full outline the flat worst point is a supply pin of one SRAM in slice 0
 (``u_engine.g_twiddle[1].u_table.u_macro``). The hierarchical sign-off's own analysis of the top
-reads 7.63% (VDD) and 7.54% (VSS) in the full outline and 7.27% and 6.88% in the reduced one. It feeds each slice at the midpoint of each of its M5 supply
+reads 7.63% (VDD) and 7.54% (VSS) in the full outline and 7.27% and 6.87% in the reduced one. It feeds each slice at the midpoint of each of its M5 supply
 straps, one line of feed points across the slice, so the strap pieces and cuts next to them and the
 top's M6 and V6 on that line carry many times the current that the slice draws there (runs 19 and
 20 trace it). That check stays on the list of open items, and the figures above stand in for it.

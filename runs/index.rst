@@ -78,3 +78,7 @@ lanes' registers declared from bit 0).
    "`23 <23-release-1.1.rst>`__", "top", "16", "release sign-off full, OPEN (ir)", "+15.4 so", "0", "+16.3 so", "0", "0", "30,387", "84%"
    "`23 <23-release-1.1.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+25.0 so", "0", "+15.3 so", "0", "0", "26,851", "88%"
    "`23 <23-release-1.1.rst>`__", "block", "16", "flat sign-off full / reduced, stopped, no verdict", "+5.6 / +3.7 so", "0", "+12.1 so", "n/a", "n/a", "n/a", "n/a"
+   "`24 <24-release-1.2.rst>`__", "slice", "16", "release sign-off, PASS", "+34.9 so", "0", "+12.1 so", "0", "0", "39,998", "52.7%"
+   "`24 <24-release-1.2.rst>`__", "top", "16", "release sign-off full, slices' metal in repairs, OPEN (ir)", "+33.8 so", "0", "+14.0 so", "0", "0", "26,017", "83%"
+   "`24 <24-release-1.2.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+30.9 so", "0", "+11.6 so", "0", "0", "26,077", "88%"
+   "`24 <24-release-1.2.rst>`__", "block", "16", "flat groups full / reduced, every check passed", "+9.8 / +26.6 so", "0", "+12.1 / +11.6 so", "n/a", "n/a", "n/a", "n/a"

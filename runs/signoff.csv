@@ -13,31 +13,31 @@ cfr_slice,timed_endpoints,27374
 cfr_slice,wire_length_um,387369
 ofdm_cfr-full,bench_latency_cycles,32246
 ofdm_cfr-full,bench_symbol_cycles,32175
-ofdm_cfr-full,cell_area_um2,4203.38
+ofdm_cfr-full,cell_area_um2,3780.87
 ofdm_cfr-full,core_area_um2,340997
 ofdm_cfr-full,die_area_um2,343813
 ofdm_cfr-full,excepted_endpoints,446
 ofdm_cfr-full,exceptions,18
-ofdm_cfr-full,hold_slack_ns,0.0163
+ofdm_cfr-full,hold_slack_ns,0.014043
 ofdm_cfr-full,max_delays_ns,1
 ofdm_cfr-full,period_ns,1
-ofdm_cfr-full,power_mw,915.475
-ofdm_cfr-full,setup_slack_ns,0.015354
+ofdm_cfr-full,power_mw,915.277
+ofdm_cfr-full,setup_slack_ns,0.03381
 ofdm_cfr-full,synth_cells,13346
 ofdm_cfr-full,timed_endpoints,28019
-ofdm_cfr-full,wire_length_um,692733
+ofdm_cfr-full,wire_length_um,690315
 ofdm_cfr-reduced,bench_latency_cycles,32246
 ofdm_cfr-reduced,bench_symbol_cycles,32175
-ofdm_cfr-reduced,cell_area_um2,3813.22
+ofdm_cfr-reduced,cell_area_um2,3752.94
 ofdm_cfr-reduced,core_area_um2,323862
 ofdm_cfr-reduced,die_area_um2,326619
 ofdm_cfr-reduced,excepted_endpoints,446
 ofdm_cfr-reduced,exceptions,18
-ofdm_cfr-reduced,hold_slack_ns,0.015333
+ofdm_cfr-reduced,hold_slack_ns,0.011642
 ofdm_cfr-reduced,max_delays_ns,1
 ofdm_cfr-reduced,period_ns,1
-ofdm_cfr-reduced,power_mw,914.743
-ofdm_cfr-reduced,setup_slack_ns,0.025027
+ofdm_cfr-reduced,power_mw,914.796
+ofdm_cfr-reduced,setup_slack_ns,0.030858
 ofdm_cfr-reduced,synth_cells,13346
 ofdm_cfr-reduced,timed_endpoints,28019
-ofdm_cfr-reduced,wire_length_um,591609
+ofdm_cfr-reduced,wire_length_um,579968
