@@ -212,71 +212,53 @@ signoff-flat-both:
 
 # the flat layouts' physical and timing checks in make signoff: groups of sign-off checks on the flat layout of
 # both outlines, each group in a folder of its own (ofdm_cfr_flat-VARIANT.GROUP); fails if a group fails or a check
-# of it did not pass. Each group's sign-off process reads the flat layout for itself, so the groups' memory adds
-# up: a group starts while the estimated peaks of the running groups and its own (FLAT_GROUP_GB, in GB, the
-# groups' peak resident memory in run 24) fit FLAT_MEMORY_GB, the first in FLAT_GROUPS order that fits. All eight
-# at once ran the machine (47 GB) out of memory in run 24.
-FLAT_GROUPS := physical=placement,macros,grid,routing layout=equiv,lvs,drc power=power,ir \
-  timing=parasitics,slack,corners,electrical
+# of it did not pass. Each group's sign-off process and its tools read the flat layout for themselves, so the
+# groups' memory adds up (all eight groups of run 24 at once needed about 66 GB on this 47 GB machine), and
+# scripts/flat_groups.py starts a group only while the estimated peaks of the running groups and its own fit
+# FLAT_MEMORY_GB, and while the free memory covers what the running groups may still take; the first pending group
+# in FLAT_GROUP_LIST's order that fits starts. Entries are VARIANT.GROUP=CHECKS:GB:CORES, GB the group's estimated
+# peak resident memory, from run 24's measurements (a timing session about 10 GB, the power analysis 12, a tile of
+# the routing check 17, the drc's cutting of its windows 18 and then 2 GB a core, lvs 25, lvs beside the frozen
+# comparison 33, the placement, macro and grid checks 21). The reduced outline's layout group also compares it
+# with the full outline's (frozen).
+FLAT_CHECKS_timing := parasitics,slack,corners,electrical
+FLAT_GROUP_LIST := full.timing=$(FLAT_CHECKS_timing):11:1 full.power=power,ir:12:2 reduced.layout=equiv,lvs,frozen:33:2 \
+  full.drc=drc:20:8 full.routing=routing:19:2 reduced.drc=drc:20:8 reduced.routing=routing:19:2 \
+  reduced.timing=$(FLAT_CHECKS_timing):11:1 reduced.power=power,ir:12:2 full.layout=equiv,lvs:25:2 \
+  full.physical=placement,macros,grid:21:2 reduced.physical=placement,macros,grid:21:2
 FLAT_VARIANTS := full reduced
-FLAT_GROUP_GB := full.physical=21 full.layout=25 full.power=12 full.timing=11 \
-  reduced.physical=21 reduced.layout=33 reduced.power=12 reduced.timing=11
 FLAT_MEMORY_GB ?= 44
-# the reduced outline's layout group also compares it with the full outline's (frozen)
-FLAT_FROZEN_GROUP := layout
-# two tools at a time in a group, but one timing session at a time, each holding about 6 GB
-FLAT_GROUP_OPTIONS ?= -j 2
-FLAT_GROUP_OPTIONS_timing ?= -j 1
+FLAT_GROUP_CORES ?= 2
 FLAT_GROUP_OUT = $(SIGNOFF_OUT)/ofdm_cfr_flat-$(VARIANT).$(FLAT_GROUP)
+# FLAT_HOLD: while this file exists (make signoff's hierarchical steps run beside the groups), the groups' budget
+# is FLAT_HOLD_GB lower; those steps used up to 27.6 GB in run 24, mostly 10 to 20
+FLAT_HOLD ?=
+FLAT_HOLD_GB ?= 26
+FLAT_SCHEDULE = python3 scripts/flat_groups.py --memory-gb $(FLAT_MEMORY_GB) --log-dir $(SIGNOFF_OUT) \
+  $(if $(FLAT_HOLD),--hold $(FLAT_HOLD) --hold-gb $(FLAT_HOLD_GB)) --make "$(MAKE)" \
+  $(filter $(addsuffix .%,$(FLAT_VARIANTS)),$(FLAT_GROUP_LIST))
 
 .PHONY: signoff-flat-group signoff-flat-groups
 signoff-flat-group: flat $(TOP_LAYOUT)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/ofdm_cfr_flat.toml -D variant=$(VARIANT) -D build=$(BUILD) --only $(FLAT_CHECKS) \
-	  --out $(FLAT_GROUP_OUT) $(or $(FLAT_GROUP_OPTIONS_$(FLAT_GROUP)),$(FLAT_GROUP_OPTIONS)) > $(FLAT_GROUP_OUT).log 2>&1 \
+	  --out $(FLAT_GROUP_OUT) -j $(FLAT_GROUP_CORES) > $(FLAT_GROUP_OUT).log 2>&1 \
 	  || { cat $(FLAT_GROUP_OUT).log; exit 1; }
 	cat $(FLAT_GROUP_OUT).log
 	for check in $$(echo $(FLAT_CHECKS) | tr , ' '); do \
 	  grep -q "^PASS  $$check " $(FLAT_GROUP_OUT).log || { echo "flat $(VARIANT) $(FLAT_GROUP): $$check did not pass"; exit 1; }; \
 	done
 
+# the flat merges first, then the groups; each group's log follows the schedule's lines
 signoff-flat-groups:
 	$(foreach variant,$(FLAT_VARIANTS),$(MAKE) --no-print-directory flat gds-top VARIANT=$(variant);)
 	mkdir -p $(SIGNOFF_OUT)
-	pending=; \
-	for group in $(FLAT_GROUPS); do for variant in $(FLAT_VARIANTS); do pending="$$pending $$variant.$$group"; done; done; \
-	declare -A held; used=0; failed=0; \
-	while [ -n "$$pending" ]; do \
-	  started=; left=; \
-	  for job in $$pending; do \
-	    variant=$${job%%.*}; rest=$${job#*.}; name=$${rest%%=*}; checks=$${rest#*=}; \
-	    gb=$$(echo "$(FLAT_GROUP_GB)" | tr ' ' '\n' | sed -n "s/^$$variant\.$$name=//p"); \
-	    test -n "$$gb" || { echo "no memory estimate for $$variant.$$name"; exit 1; }; \
-	    if [ $${#held[@]} -gt 0 ] && [ $$((used + gb)) -gt $(FLAT_MEMORY_GB) ]; then left="$$left $$job"; continue; fi; \
-	    if [ $$variant = reduced ] && [ $$name = $(FLAT_FROZEN_GROUP) ]; then checks=$$checks,frozen; fi; \
-	    log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$$variant.$$name.make.log; \
-	    echo "$$(date +%H:%M:%S) flat $$variant $$name starts, $$gb GB beside $$used GB"; \
-	    ( start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory signoff-flat-group VARIANT=$$variant FLAT_GROUP=$$name FLAT_CHECKS=$$checks \
-	        > $$log 2>&1; then rc=0; else rc=$$?; fi; \
-	      echo "flat $$variant $$name: exit $$rc after $$(( ($$(date +%s) - start) / 60 )) min" >> $$log; exit $$rc ) & \
-	    held[$$!]=$$gb; used=$$((used + gb)); started=1; \
-	  done; \
-	  pending=$$left; \
-	  if [ -z "$$started" ] || [ -z "$$pending" ]; then \
-	    if wait -n -p done_pid; then :; else failed=$$((failed + 1)); fi; \
-	    used=$$((used - held[$$done_pid])); unset "held[$$done_pid]"; \
-	  fi; \
+	$(FLAT_SCHEDULE); rc=$$?; \
+	for job in $(filter $(addsuffix .%,$(FLAT_VARIANTS)),$(FLAT_GROUP_LIST)); do \
+	  log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$${job%%=*}.make.log; \
+	  test -f $$log && grep -h -e "^[A-Z/]\{2,7\}  " -e "^SIGNOFF" -e "did not pass" $$log; \
 	done; \
-	while [ $${#held[@]} -gt 0 ]; do \
-	  if wait -n -p done_pid; then :; else failed=$$((failed + 1)); fi; unset "held[$$done_pid]"; \
-	done; \
-	for variant in $(FLAT_VARIANTS); do for group in $(FLAT_GROUPS); do \
-	  log=$(SIGNOFF_OUT)/ofdm_cfr_flat-$$variant.$${group%%=*}.make.log; \
-	  grep -h -e "^[A-Z/]\{2,7\}  " -e "^SIGNOFF" -e "did not pass" -e "^flat " $$log || true; \
-	done; done; \
-	echo "flat groups: $$failed failed"; \
-	test $$failed -eq 0
+	test $$rc -eq 0
 
 # the top's nets over the slices: their capacitance in the top's and in the flat extraction, and their
 # delay on the two levels' parasitics and on the flat extraction, by layer
@@ -394,8 +376,11 @@ design:
 	signoff run signoff/ofdm_cfr.toml --only lock,design --out $(SIGNOFF_OUT)/ofdm_cfr.design
 
 # whole sign-off runs, the slice first, since the top needs its pass; the top is built on the views of
-# the routed slice
+# the routed slice. The layouts and the flat merges come first; the flat groups (signoff-flat-groups) then run in
+# the background beside the hierarchical steps, with a lower memory budget while those run, and the steps that
+# read the flat timing group come last.
 # every step runs, and the last line counts them
+SIGNOFF_FIRST := flat:VARIANT=full flat:VARIANT=reduced gds-top:VARIANT=full gds-top:VARIANT=reduced
 SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=7_eco check-slice:SLICE_CHECK_STAGE=7_eco \
   vt-mix:VT_NETLIST=$(SLICE_OUT)/7_eco.v \
   check-top:VARIANT=full:TOP_CHECK_STAGE=6_final check-top:VARIANT=reduced:TOP_CHECK_STAGE=6_final \
@@ -403,20 +388,30 @@ SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
   ir-top:VARIANT=full ir-top:VARIANT=reduced ir-feed:VARIANT=full ir-feed:VARIANT=reduced \
-  vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo \
-  flat:VARIANT=full flat:VARIANT=reduced flat-demo signoff-flat-groups \
-  compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo \
+  vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo flat-demo
+SIGNOFF_LAST := compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo \
   crossing-nets:VARIANT=full crossing-nets:VARIANT=reduced
+SIGNOFF_HOLD = $(SIGNOFF_OUT)/hierarchical-steps.running
 
 signoff:
 	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  set -- $$(echo $$step | tr : ' '); \
-	  echo "== $$step"; \
+	step() { \
+	  set -- $$(echo $$1 | tr : ' '); echo "== $$* ($$(date +%H:%M:%S))"; \
 	  if $(MAKE) --no-print-directory "$$@" SLICE_VIEW_STAGE=7_eco; then \
-	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$*"; fi; \
+	}; \
+	for s in $(SIGNOFF_FIRST); do step $$s; done; \
+	mkdir -p $(SIGNOFF_OUT); touch $(SIGNOFF_HOLD); \
+	echo "== signoff-flat-groups in the background ($$(date +%H:%M:%S)), its output in $(SIGNOFF_OUT)/flat-groups.log"; \
+	$(MAKE) --no-print-directory signoff-flat-groups SLICE_VIEW_STAGE=7_eco FLAT_HOLD=$(SIGNOFF_HOLD) \
+	  > $(SIGNOFF_OUT)/flat-groups.log 2>&1 & groups=$$!; \
+	for s in $(SIGNOFF_STEPS); do step $$s; done; \
+	rm -f $(SIGNOFF_HOLD); \
+	echo "== waiting for signoff-flat-groups ($$(date +%H:%M:%S))"; \
+	if wait $$groups; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: signoff-flat-groups"; fi; \
+	cat $(SIGNOFF_OUT)/flat-groups.log; \
+	for s in $(SIGNOFF_LAST); do step $$s; done; \
+	echo "$$passed passed, $$failed failed ($$(date +%H:%M:%S))"; \
 	test $$failed -eq 0
 
 # RECORD=--record renews runs/signoff.csv, which is then committed
