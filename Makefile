@@ -69,14 +69,23 @@ cts-slice: $(SLICE_OUT)/4_cts.odb
 route-slice: $(SLICE_OUT)/6_final.odb
 eco-slice: $(SLICE_OUT)/7_eco.odb
 
-# block views of the slice, one session a corner: of the placed slice in CI, of the routed one (7_eco)
-# for the top's layout and sign-off
+# block views of the slice, one session a corner: of the placed slice in CI, of the routed one (7_eco) for the
+# top's layout and sign-off, and the slice's abstract for the top. The abstract's M5 supply straps are cut into
+# pieces one M6 pitch of the top's grid long (5.4 um), so that the top's drop analysis, which takes a block's
+# current at the middle of each of its pin shapes, draws each strap's current at each place where the top's M6
+# straps join it, not all at the strap's middle. The cuts stand at 0.105 um modulo 5.4 in the slice's
+# coordinates: the top's M6 supply straps, 0.288 um wide, cross the slices at 2.133 and 2.517 um (south row),
+# 3.963 and 4.347 um (north row, full outline) and 1.263 and 1.647 um (north row, reduced outline) modulo 5.4,
+# so every cut stands at least 1.0 um clear of them, and the top's grid, placement and routing come out as with
+# the uncut abstract. The floorplan check of the top holds every placed top to it (supply pin pieces).
 SLICE_VIEW_STAGE ?= 3_place
-$(SLICE_OUT)/views/cfr_slice_SS.lib: $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb flow/cfr_slice/views.tcl
+SLICE_PIN_CUT := --layer M5 --nets VDD VSS --pitch 5.4 --phase 0.105
+$(SLICE_OUT)/views/cfr_slice_SS.lib: $(SLICE_OUT)/$(SLICE_VIEW_STAGE).odb flow/cfr_slice/views.tcl scripts/cut_supply_pins.py
 	for corner in SS TT FF; do \
 	  $(SLICE_ENV) FLOW_CORNER=$$corner FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) $(PNR) flow/cfr_slice/views.tcl \
 	    > $(SLICE_OUT)/logs/views_$$corner.log 2>&1 || (tail -20 $(SLICE_OUT)/logs/views_$$corner.log; exit 1); \
 	done
+	python3 scripts/cut_supply_pins.py $(SLICE_OUT)/views/cfr_slice.abstract.lef $(SLICE_PIN_CUT) --out $(SLICE_OUT)/views/cfr_slice.lef
 
 views-slice: $(SLICE_OUT)/views/cfr_slice_SS.lib
 
@@ -355,6 +364,16 @@ check-demo: $(SLICE_OUT)/3_place.odb
 	  > $(SLICE_OUT)/logs/check_demo.log; then echo "the floorplan check passed a turned macro"; exit 1; fi
 	grep "FAIL  buffer macro orientation" $(SLICE_OUT)/logs/check_demo.log
 
+# the top's floorplan check must fail when the slice's supply pins are cut under the top's M6 straps
+.PHONY: check-pins-demo
+check-pins-demo: $(TOP_LAYOUT)/3_place.odb
+	python3 scripts/cut_supply_pins.py $(SLICE_OUT)/views/cfr_slice.abstract.lef --layer M5 --nets VDD VSS --pitch 5.4 \
+	  --phase 2.133 --out $(TOP_LAYOUT)/logs/cut_under_straps.lef > /dev/null
+	if python3 scripts/check_floorplan.py ofdm_cfr $(TOP_LAYOUT)/3_place.def --vars $(TOP_VARS) --variant $(VARIANT) \
+	  --lef $(TOP_LAYOUT)/logs/cut_under_straps.lef $(if $(TOP_OUTLINE),--outline "$(TOP_OUTLINE)") \
+	  > $(TOP_LAYOUT)/logs/check_pins_demo.log; then echo "the floorplan check passed supply pins cut under the top's straps"; exit 1; fi
+	grep "FAIL  supply pin pieces" $(TOP_LAYOUT)/logs/check_pins_demo.log
+
 # reference model and its cases
 model:
 	python3 model/gen_cases.py
@@ -387,7 +406,7 @@ SIGNOFF_STEPS := bench-directed signoff-slice scan-shift-slice:SCAN_SLICE_STAGE=
   vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-full/6_final.v \
   signoff-top:VARIANT=full signoff-top:VARIANT=reduced scan-shift-top:VARIANT=full scan-shift-top:VARIANT=reduced \
   flat-timing:VARIANT=full flat-timing:VARIANT=reduced clock-report:VARIANT=full clock-report:VARIANT=reduced \
-  ir-top:VARIANT=full ir-top:VARIANT=reduced ir-feed:VARIANT=full ir-feed:VARIANT=reduced \
+  ir-top:VARIANT=full ir-top:VARIANT=reduced \
   vt-mix:VT_NETLIST=$(BUILD)/ofdm_cfr-reduced/6_final.v handoff compare-pins compare-pins-demo flat-demo
 SIGNOFF_LAST := compare-constraints:VARIANT=full compare-constraints:VARIANT=reduced compare-constraints-demo \
   crossing-nets:VARIANT=full crossing-nets:VARIANT=reduced
@@ -433,7 +452,7 @@ bench-top:
 # continuous integration
 # every step runs, and the last line counts them
 CI_STEPS := design-files check-model bench-slice bench-top place-slice check-slice xcheck scan-shift-slice check-demo equiv-slice early-slice \
-  views-slice synth-top place-top check-top early-top
+  views-slice synth-top place-top check-top check-pins-demo early-top
 
 ci:
 	passed=0; failed=0; \
@@ -556,12 +575,6 @@ ir-top:
 CLOCK_RUNS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 CLOCK_SLICE := $(SIGNOFF_OUT)/cfr_slice
 CLOCK_TOP = $(SIGNOFF_OUT)/ofdm_cfr-$(VARIANT)
-
-# where the sign-off's worst IR drop of the top is lost, traced through the currents that it wrote
-.PHONY: ir-feed
-ir-feed:
-	python3 scripts/ir_feed_report.py $(IR_TOP_OUT)/ir --def $(TOP_LAYOUT)/6_final.def --lef $(SLICE_OUT)/views/cfr_slice.lef \
-	  --slice-report $(SIGNOFF_OUT)/cfr_slice/report.json --out $(IR_TOP_OUT)/ir_feed.rpt
 
 .PHONY: clock-report clock-report-slice clock-report-top
 clock-report: clock-report-slice clock-report-top

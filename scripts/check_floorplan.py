@@ -78,6 +78,30 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_supply_pins(paths, macro, layer, nets=("VDD", "VSS")):
+    """The rectangles of a macro's supply pins on one layer, by net, in the macro's own microns."""
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        body = re.search(rf"^MACRO\s+{re.escape(macro)}\b(.*?)^END\s+{re.escape(macro)}\b", text, re.M | re.S)
+        if not body:
+            continue
+        pins = {}
+        for net in nets:
+            pin = re.search(rf"^\s*PIN\s+{net}\b(.*?)^\s*END\s+{net}\b", body[1], re.M | re.S)
+            if not pin:
+                raise ValueError(f"{path}: {macro} has no PIN {net}")
+            rects, current = [], None
+            for line in pin[1].splitlines():
+                words = line.split()
+                if words[:1] == ["LAYER"]:
+                    current = words[1].rstrip(";")
+                elif words[:1] == ["RECT"] and current == layer:
+                    rects.append(tuple(float(value) for value in words[1:5]))
+            pins[net] = rects
+        return pins
+    raise ValueError(f"no MACRO {macro} in {', '.join(str(path) for path in paths)}")
+
+
 class Def:
     def __init__(self, path):
         text = Path(path).read_text()
@@ -106,6 +130,19 @@ class Def:
                 "place": (float(placed[1]) / self.unit, float(placed[2]) / self.unit) if placed else None,
                 "use": use[1] if use else "SIGNAL",
             }
+        # supply stripes by net and layer: (x0, y0, x1, y1, width) with the centre line's ends in microns
+        self.stripes = defaultdict(list)
+        section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+        for entry in (section[1].split(";\n") if section else []):
+            name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
+            for layer, width, x0, y0, x1, y1 in re.findall(
+                    r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry):
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                self.stripes[(name[1], layer)].append(
+                    tuple(float(value) / self.unit for value in (x0, y0, x1, y1)) + (float(width) / self.unit,))
         self.nets = {}
         section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)[1]
         for entry in section.split(";\n"):
@@ -285,11 +322,52 @@ def check_slice(report, layout, settings, sizes):
     check_scan(report, layout, chains, 0)
 
 
+def check_pin_pieces(report, layout, sizes, pins, macro, strap_layer, cross_layer):
+    """Where a block's supply strap is cut into pieces, no strap of the same net on the layer above crosses a cut:
+    each crossing, and the vias that the grid puts there, lie within one piece, as on the uncut strap."""
+    width, height = sizes[macro]
+    crossings = cuts = 0
+    nearest, bad = None, []
+    for name, (master, place, orient, _) in layout.components.items():
+        if master != macro:
+            continue
+        if orient not in ("N", "FS"):
+            raise ValueError(f"{name}: orientation {orient} is not read")
+        x, y = place
+        for net, rects in pins.items():
+            straps = defaultdict(list)
+            for x0, y0, x1, y1 in rects:
+                straps[(x0, x1)].append((y0, y1))
+            inner = []
+            for (x0, x1), spans in straps.items():
+                spans.sort()
+                inner += [(x0, x1, a[1]) for a, b in zip(spans, spans[1:]) if abs(a[1] - b[0]) <= ROUNDING_UM]
+            cuts += len(inner)
+            for sx0, sy0, sx1, sy1, swidth in layout.stripes.get((net, cross_layer), []):
+                if sy0 != sy1:
+                    continue
+                low, high = sorted((sx0, sx1))
+                local = sy0 - y if orient == "N" else height - (sy0 - y)
+                if local < 0 or local > height:
+                    continue
+                for x0, x1, at in inner:
+                    if high < x + x0 or low > x + x1:
+                        continue
+                    crossings += 1
+                    gap = abs(at - local) - swidth / 2
+                    nearest = gap if nearest is None else min(nearest, gap)
+                    if gap <= 0:
+                        bad.append(f"{plain(name)} {net} cut at {at:.3f} um under the {cross_layer} strap at {sy0:.3f} um")
+    report.check("supply pin pieces", not bad and cuts > 0,
+                 f"{cuts} cuts in the {strap_layer} supply pins of {macro}, {len(bad)} under a {cross_layer} strap of their net"
+                 + (f", such as {bad[0]}" if bad else f"; nearest {cross_layer} strap edge {nearest:.3f} um" if nearest is not None else ""))
+
+
 def glob_regex(pattern):
     return "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
 
 
-def check_top(report, layout, settings, sizes, variant):
+def check_top(report, layout, settings, sizes, variant, pins=None):
     height = float(settings["die_height"]) - (float(settings["north_strip"]) if variant == "reduced" else 0.0)
     width = float(settings["die_width"])
     die = (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1])
@@ -317,6 +395,8 @@ def check_top(report, layout, settings, sizes, variant):
     report.check("spine", abs(spine - wanted) <= ROW_PAIR_UM / 2, f"{spine:.2f} um, wanted {wanted} within {ROW_PAIR_UM / 2}")
     check_keepouts(report, layout, sizes, {name for name, (master, _, _, _) in layout.components.items() if master == "cfr_slice"},
                    float(settings["slice_halo"]))
+    if pins is not None:
+        check_pin_pieces(report, layout, sizes, pins, "cfr_slice", "M5", "M6")
 
     centre = (max(box[3] for box, _, _ in south) + min(box[1] for box, _, _ in north)) / 2
     sides = {"west": "left", "east": "right", "south": "bottom", "north": "top"}
@@ -391,7 +471,8 @@ def main():
             check_utilization(report, layout, sizes, settings)
             check_slice(report, layout, settings, sizes)
         else:
-            check_top(report, layout, settings, sizes, arguments.variant)
+            check_top(report, layout, settings, sizes, arguments.variant,
+                      lef_supply_pins(arguments.lef, "cfr_slice", "M5") if arguments.lef else None)
             if arguments.compare:
                 check_kept_pins(report, layout, arguments.compare)
     except (OSError, KeyError, TypeError, ValueError, IndexError) as error:

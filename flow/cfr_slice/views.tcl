@@ -17,6 +17,7 @@ if {$routed} {
 }
 
 write_timing_model -library_name cfr_slice_$corner -cell_name cfr_slice $results/views/cfr_slice_$corner.lib
+# the abstract as written; the Makefile cuts its supply straps for the top (scripts/cut_supply_pins.py)
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/cfr_slice.lef
+  write_abstract_lef -bloat_occupied_layers $results/views/cfr_slice.abstract.lef
 }
