@@ -21,6 +21,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# the slices' SRAMs have a typical view only, as in the slice's constraints: the top has none of its own,
+# and the flat layout, which these constraints also time, has 80
+set macros [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
 
 # clk: scan chains 0 to 16
 set core [at_mean_arrival clk]
