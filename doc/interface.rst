@@ -426,7 +426,9 @@ View     Files (LEVEL is cfr_slice or ofdm_cfr)  Made by
 GDS      LEVEL.gds                               the routed layout's stream (``flow/gds.py``), the
                                                  slice's merged into the top's
 LEF      LEVEL.lef                               ``write_abstract_lef``: the slice's in
-                                                 ``flow/cfr_slice/views.tcl``, each top's in
+                                                 ``flow/cfr_slice/views.tcl``, its M5 supply
+                                                 straps then cut at the top's M6 pitch
+                                                 (``scripts/cut_supply_pins.py``), each top's in
                                                  ``flow/handoff/layout.tcl``
 Liberty  LEVEL_SS.lib, LEVEL_TT.lib,             ``write_timing_model`` on the extracted wires,
          LEVEL_FF.lib                            without the ports' driving cells:
@@ -516,34 +518,41 @@ Static IR drop
 
 The specification's 3% of the supply on each rail is shared between the levels, 0.8% for the slice
 and 2.2% for the top (specification, Power and IR drop). The slice's figure is the sign-off's, with
-the slice's M5 straps held at the supply. The top's is the project's own grid analysis, which feeds
-the grid at the bumps above and spreads each slice's current over its straps. Their sum adds the
-worst point of each level, which lie in different places. It is no bound: the slice draws much of its
-current on a few straps near its twiddle SRAMs and multipliers, and at slice 0's twiddle SRAM the
-flat analysis read 13.4 mV on VSS in both outlines of release 1.1 against 10.6 mV for the own
-analysis on that slice's straps and the slice's worst together, over the sum on VSS of the reduced
-outline. The flat power group's drop check judges the top with the routed slice merged into each
-instance, every cell's and SRAM's current on its own supply pins, fed at the bumps above, against the
-whole 3%. Like the currents, these figures are estimates.
+the slice's M5 straps held at the supply. The top's is the hierarchical sign-off's, which feeds the
+grid at the bumps above and takes each slice's current at the middle of each of the slice's supply
+pin shapes. The slice's abstract gives each of its 39 M5 straps of a net as pieces 5.4 um long, one
+pitch of the top's M6 straps, cut at 0.105 um modulo 5.4 in the slice's coordinates, so that each
+piece holds one crossing of a top M6 strap of its net and the analysis draws the slice's current
+where the top's grid joins it. A floorplan with the slices on other rows, or a top grid at another M6
+pitch or offset, must keep every cut clear of the M6 straps: the top's floorplan check (supply pin
+pieces) holds that, and the cut is set where the Makefile makes the slice's views.
 
-=====================  ==========  ==========  =============  =============  =====
-Level                  VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
-=====================  ==========  ==========  =============  =============  =====
-slice (sign-off)       0.50%       0.49%       0.50%          0.49%          0.8%
-top (own analysis)     1.53%       1.64%       1.69%          1.15%          2.2%
-sum                    2.03%       2.13%       2.19%          1.64%          3%
-flat (power group)     1.83%       1.91%       1.84%          1.91%          3%
-=====================  ==========  ==========  =============  =============  =====
+The flat power group's drop check judges the top with the routed slice merged into each instance,
+every cell's and SRAM's current on its own supply pins, fed at the bumps above, against the whole 3%.
+Like the currents, these figures are estimates.
 
-The flat figures come from the flat layouts' power groups of run 24, the reduced outline's run again
-on run 24's build (``runs/24-release-1.2.rst``); neither flat layout has a whole-run verdict. On both
-nets of the full outline the flat worst point is a supply pin of one SRAM in slice 0
-(``u_engine.g_twiddle[1].u_table.u_macro``). The hierarchical sign-off's own analysis of the top
-reads 7.63% (VDD) and 7.54% (VSS) in the full outline and 7.27% and 6.87% in the reduced one. It feeds each slice at the midpoint of each of its M5 supply
-straps, one line of feed points across the slice, so the strap pieces and cuts next to them and the
-top's M6 and V6 on that line carry many times the current that the slice draws there (runs 19 and
-20 trace it). That check stays on the list of open items, and the figures above stand in for it.
-Both analyses take the same resistances.
+=======================================  ==========  ==========  =============  =============  =====
+Level                                    VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
+=======================================  ==========  ==========  =============  =============  =====
+slice (sign-off, run 24)                 0.50%       0.49%       0.50%          0.49%          0.8%
+top (hierarchical sign-off, run 25)      0.75%       0.83%       0.82%          0.78%          2.2%
+sum                                      1.25%       1.32%       1.32%          1.27%          3%
+flat (power group, run 24)               1.83%       1.91%       1.84%          1.91%          3%
+top (project's own analysis, run 25)     1.57%       1.64%       1.73%          1.18%          2.2%
+=======================================  ==========  ==========  =============  =============  =====
+
+The sum adds the worst point of each level, which lie in different places, and lies 0.5 to 0.6
+points under the flat figure: the hierarchical top takes each strap piece's current at its crossing
+and the slice's own analysis holds its straps at the supply, so neither counts the current that runs
+along a slice's M5 strap between two crossings, 5.4 um apart. The flat figure is the bound, and the
+slice's draw is uneven: much of it is near its twiddle SRAMs and multipliers, and on both nets of the
+full outline the flat worst point is a supply pin of one SRAM in slice 0
+(``u_engine.g_twiddle[1].u_table.u_macro``). The flat figures come from the flat layouts' power groups
+of run 24, the reduced outline's run again on run 24's build (``runs/24-release-1.2.rst``); neither
+flat layout has a whole-run verdict. The project's own grid analysis (``make ir-top``) spreads each
+slice's current along its strap pieces and reads higher than the hierarchical sign-off. With the
+straps uncut (release 1.2), the hierarchical sign-off took each strap's whole current at its middle
+and read 7.63% and 7.54% (full) and 7.27% and 6.87% (reduced).
 
 Timing at the ports
 -------------------

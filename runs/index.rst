@@ -82,3 +82,6 @@ lanes' registers declared from bit 0).
    "`24 <24-release-1.2.rst>`__", "top", "16", "release sign-off full, slices' metal in repairs, OPEN (ir)", "+33.8 so", "0", "+14.0 so", "0", "0", "26,017", "83%"
    "`24 <24-release-1.2.rst>`__", "top", "16", "release sign-off reduced, OPEN (ir)", "+30.9 so", "0", "+11.6 so", "0", "0", "26,077", "88%"
    "`24 <24-release-1.2.rst>`__", "block", "16", "flat groups full / reduced, every check passed", "+9.8 / +26.6 so", "0", "+12.1 / +11.6 so", "n/a", "n/a", "n/a", "n/a"
+   "`25 <25-supply-pin-cuts.rst>`__", "top", "16", "sign-off full, slice's supply pins cut, PASS", "+33.8 so", "0", "+14.0 so", "0", "0", "26,017", "83%"
+   "`25 <25-supply-pin-cuts.rst>`__", "top", "16", "sign-off reduced, slice's supply pins cut, PASS", "+30.9 so", "0", "+11.6 so", "0", "0", "26,077", "88%"
+   "`26 <26-flat-audits.rst>`__", "block", "16", "flat audits full / reduced, sdc failed (SRAMs derated 5%)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
