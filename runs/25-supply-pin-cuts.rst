@@ -75,6 +75,15 @@ other figure is run 24's, as the layouts are: setup +33.8 / +30.9 ps at SS, hold
 FF, 915.3 / 914.8 mW, 690.3 / 580.0 mm of wire. The record check compared 17 figures with
 ``runs/signoff.csv`` and passed.
 
+After the top's constraints gained the SRAM derate (commit d344b9b, run 26), both tops were rebuilt
+on that build (synthesis, placement and routed DEF the same as before) and signed off again as whole
+runs, side by side, from 22:28 and 22:39 to 23:03 and 23:13 UTC::
+
+    SIGNOFF PASS ofdm_cfr-full: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ofdm_cfr-reduced: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the same drop, slack and power as above.
+
 The project's own grid analysis (``make ir-top``), which spreads each slice's current along its strap
 pieces, reads 1.57% and 1.64% in the full outline and 1.73% and 1.18% in the reduced one (1.53, 1.64,
 1.69 and 1.15% on the uncut abstract): each piece is now a wire of its own, joined at its ends.

@@ -77,10 +77,15 @@ With the new constraints, on the same layouts:
 
 - the hierarchical top's timing and constraint checks (slack, corners, clocks, constrained,
   exceptions, sdc; ``--only``) passed in both outlines, with the slack of run 25 (+33.8 and +30.9 ps
-  setup, +14.0 and +11.6 ps hold);
-- the flat full outline's sdc check (``--only sdc``, three cores, on run 24's build) ran its timing
-  sessions one at a time from 21:37 and had not ended when this record was written (22:20), as its
-  port audits take about two and a half hours more; its sessions at SS read the same worst flat
-  setup and hold as run 24's timing group, +9.8 ps and +27.5 ps, since the worst paths hold no SRAM.
+  setup, +14.0 and +11.6 ps hold), and then both tops' whole hierarchical sign-offs, SIGNOFF PASS
+  (run 25);
+- the flat full outline's sdc check (``--only sdc``, three cores, on run 24's build) ran its six
+  timing sessions one at a time from 21:37 to 22:39 and was then stopped in its port audits, which
+  take about two and a half hours more, so it has no result. Its sessions read the same worst flat
+  setup and hold as run 24's timing group in every mode and corner (setup +9.8 ps at SS, hold
+  +12.1 ps at FF, func and shift alike), since no worst path holds an SRAM;
+- ``scripts/compare_constraints.py`` on the hierarchical full top's and that flat run's sessions
+  passed: 4,491 (func) and 4,489 (shift) resolved constraints at each corner, the SRAM derates
+  among them, match the same objects.
 
 A dry run of CI in a clean clone of commit d344b9b passed all 17 steps in 10 minutes.
