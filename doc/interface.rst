@@ -393,8 +393,8 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 24, the clean ``make signoff`` of release 1.2 (commit a58ee0a), unless another
-run is named.
+section come from run 24, the ``make signoff`` of release 1.2 (commit a58ee0a), unless another run is
+named; release 1.3 (commit 1e5e087, run 27) has the same layouts, byte for byte.
 
 =========  ============  ==========  ======================  ====================
 Outline    Die, um       Area, um2   Spine                   North row of slices

@@ -85,3 +85,7 @@ lanes' registers declared from bit 0).
    "`25 <25-supply-pin-cuts.rst>`__", "top", "16", "sign-off full, slice's supply pins cut, PASS", "+33.8 so", "0", "+14.0 so", "0", "0", "26,017", "83%"
    "`25 <25-supply-pin-cuts.rst>`__", "top", "16", "sign-off reduced, slice's supply pins cut, PASS", "+30.9 so", "0", "+11.6 so", "0", "0", "26,077", "88%"
    "`26 <26-flat-audits.rst>`__", "block", "16", "flat audits full / reduced, sdc failed (SRAMs derated 5%)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a"
+   "`27 <27-release-1.3.rst>`__", "slice", "16", "release sign-off, PASS", "+34.9 so", "0", "+12.1 so", "0", "0", "39,998", "52.7%"
+   "`27 <27-release-1.3.rst>`__", "top", "16", "release sign-off full, PASS", "+33.8 so", "0", "+14.0 so", "0", "0", "26,017", "83%"
+   "`27 <27-release-1.3.rst>`__", "top", "16", "release sign-off reduced, PASS", "+30.9 so", "0", "+11.6 so", "0", "0", "26,077", "88%"
+   "`27 <27-release-1.3.rst>`__", "block", "16", "flat groups full / reduced in make signoff (4 h 41 min), every check passed", "+9.8 / +26.6 so", "0", "+12.1 / +11.6 so", "n/a", "n/a", "n/a", "n/a"
