@@ -73,6 +73,23 @@ placed cells                                    26,017               26,077
 
 The slice: setup +34.9 ps, hold +12.1 ps, drop 0.50% / 0.49%, 113.2 mW, 39,998 placed cells.
 
+Release bars
+============
+
+After ``make signoff``, each level's sign-off ran once more on the same build with ``--release``
+(the sign-off's release bars, under which nothing may be open), each in a folder of its own
+(``build/flow/signoff-release``), the slice beside the full top and the reduced top after it:
+
+::
+
+    SIGNOFF PASS cfr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          04:24 to 04:36
+    SIGNOFF PASS ofdm_cfr-full: 30 passed; not applicable: frozen, antenna, rebuilt, faults              04:24 to 04:53
+    SIGNOFF PASS ofdm_cfr-reduced: 31 passed; not applicable: antenna, rebuilt, faults                  04:53 to 05:18
+
+Each report marks the run as a release (``"release": true`` in ``report.json``), and the record
+check, which compares the main figures with ``runs/signoff.csv``, passed in each. The figures are
+those above.
+
 Flat groups
 ===========
 
