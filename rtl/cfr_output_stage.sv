@@ -13,6 +13,7 @@ module cfr_output_stage (
   output logic play_done,
   output logic play_buffer,
   output logic underrun,
+  output logic lost,
   output logic rd_en,
   output logic rd_buffer,
   output logic [8:0] rd_word,
@@ -44,6 +45,7 @@ module cfr_output_stage (
 
   assign take = start & sym_ready;
   assign empty = start & !sym_ready & started;
+  assign lost = start & !sym_ready;
   assign time_now = start ? 11'(0 - prefix) : time_next;
   assign remaining_now = start ? (12'(prefix) + 12'd2048) : remaining;
   assign last = remaining_now == 12'd1;
@@ -148,6 +150,28 @@ module cfr_output_stage (
     end
   end
 
+  // word and scale travel with the read to its data, three cycles after the tick, so that a start one or two
+  // cycles after a tick does not change them for that tick's sample
+  logic [1:0] lane_2;
+  logic [1:0] lane_3;
+  logic [5:0] scale_shift_2;
+  logic [5:0] scale_shift_3;
+  logic line_clk;
+
+  cfr_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (valid_line[0] | valid_line[1]),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    lane_2 <= lane;
+    lane_3 <= lane_2;
+    scale_shift_2 <= scale_shift;
+    scale_shift_3 <= scale_shift_2;
+  end
+
   // scale, shift with one guard bit
   // the guard value is clamped to 18 bits, which still saturates every sample that would.
   logic [31:0] word;
@@ -157,14 +181,14 @@ module cfr_output_stage (
   logic zero_4;
   logic read_clk;
 
-  assign word = rd_data[32*lane +: 32];
+  assign word = rd_data[32*lane_3 +: 32];
 
   for (genvar c = 0; c < 2; c++) begin : part
     logic signed [15:0] component;
     logic signed [32:0] shifted;
 
     assign component = word[16*(1-c) +: 16];
-    assign shifted = $signed({component, 17'd0}) >>> scale_shift;
+    assign shifted = $signed({component, 17'd0}) >>> scale_shift_3;
 
     always_comb begin
       if (shifted[32:17] != {16{shifted[32]}}) begin

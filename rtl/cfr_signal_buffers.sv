@@ -13,7 +13,7 @@ module cfr_signal_buffers (
   input  logic signed [9:0] symbol_exponent,
   input  logic signed [5:0] symbol_out_shift,
 
-  input  logic       underrun,
+  input  logic       lost,
   input  logic       sym_take,
   input  logic       play_done,
   input  logic       play_buffer,
@@ -35,6 +35,7 @@ module cfr_signal_buffers (
   logic       choice;
   logic       oldest;
   logic       late;
+  logic       drop;
   logic       keep [2];
   logic       keep_clock [2];
   logic signed [9:0] exponent [2];
@@ -52,6 +53,8 @@ module cfr_signal_buffers (
   assign sym_ready = ready[0] | ready[1];
   assign sym_buffer = (ready[0] & ready[1]) ? oldest : ready[1];
   assign sym_exponent = exponent[sym_buffer];
+  // a start that finds no symbol ready drops the one loading or in process, also when it completes in that cycle
+  assign drop = late | (lost & symbol_active);
   assign sym_out_shift = out_shift[sym_buffer];
 
   always_ff @(posedge clk) begin
@@ -68,9 +71,10 @@ module cfr_signal_buffers (
         signal_buffer <= choice;
       end
       if (symbol_done) begin
-        state[signal_buffer] <= late ? FREE : READY;
-        if (!late && !ready[~signal_buffer]) begin
-          oldest <= signal_buffer;
+        state[signal_buffer] <= drop ? FREE : READY;
+        // the other buffer, when ready, holds the older symbol
+        if (!drop && ready[~signal_buffer]) begin
+          oldest <= ~signal_buffer;
         end
       end
       if (sym_take) begin
@@ -82,11 +86,11 @@ module cfr_signal_buffers (
     end
   end
 
-  // a start that finds no symbol makes the one in process late
+  // a start that finds no symbol ready makes the one loading or in process late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late <= 1'b0;
-    end else if (underrun && symbol_active) begin
+    end else if (lost && symbol_active) begin
       late <= 1'b1;
     end else if (symbol_start) begin
       late <= 1'b0;

@@ -286,6 +286,7 @@ module cfr_slice (
 
   // signal buffer roles
   logic        underrun;
+  logic        lost;
   logic        sym_take;
   logic        play_done;
   logic        play_buffer;
@@ -306,7 +307,7 @@ module cfr_slice (
     .symbol_done      (symbol_done),
     .symbol_exponent  (signal_exponent),
     .symbol_out_shift (symbol_out_shift),
-    .underrun         (underrun),
+    .lost             (lost),
     .sym_take         (sym_take),
     .play_done        (play_done),
     .play_buffer      (play_buffer),
@@ -395,6 +396,7 @@ module cfr_slice (
     .play_done     (play_done),
     .play_buffer   (play_buffer),
     .underrun      (underrun),
+    .lost          (lost),
     .rd_en         (playout_enable),
     .rd_buffer     (playout_buffer),
     .rd_word       (playout_word),
