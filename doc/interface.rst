@@ -329,11 +329,17 @@ Where the order is free, either outcome is correct.
      - They are transferred while ``pc_ready[a]`` is high and dropped by the
        slice, which counts nothing.
    * - Underrun
-     - A lane that has played a symbol since reset and finds no complete symbol at a start
-       sends L + 2,048 zeros with valid and counts one underrun. The symbol
-       that is loading or in process is marked late and dropped when it
-       completes. Later symbols are played on time. A lane that has played no
-       symbol since the core reset stays idle and counts nothing.
+     - A lane that finds no complete symbol at a start marks the symbol that is
+       loading or in process late and drops it when it completes. A lane that
+       has played a symbol since the core reset also sends L + 2,048 zeros with
+       valid and counts one underrun. One that has played none stays idle and
+       counts nothing. Later symbols are played on time when the late symbol's
+       burst began before the start.
+   * - Lane start near a completion
+     - A start that reaches the slice within 8 cycles of the completion of the
+       symbol in process (its first beat plus C) plays that symbol, or
+       underruns and drops it, and the order is free. An earlier start
+       underruns and drops it, and a later one plays it.
    * - Fabric across a core reset or presetn
      - Not affected. Every flit and every credit arrives in order three cycles
        later, before, during and after the reset.
