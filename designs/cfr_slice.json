@@ -57,7 +57,10 @@
       "+test=framing",
       "+test=underrun",
       "+test=reset",
-      "+test=buffer_order"
+      "+test=buffer_order",
+      "+test=first_start,start_near_completion",
+      "+test=start_after_tick",
+      "+test=oldest_buffer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,9 @@ module cfr_slice_tb;
   localparam int COMPLETION_CYCLES = 31141;
   localparam int BUFFER_GUARD = 40;
 
+  // in_ready rises at the completion edge, so the bench samples it high one edge later
+  localparam int READY_DELAY = 1;
+
   `include "tb/cfr_tb_vectors.svh"
 
   logic clk = 1'b0;
@@ -86,6 +89,7 @@ module cfr_slice_tb;
   );
 
   // clock
+  string run_name;
   string test_name;
   real clk_period = 1.0;
   int cycle = 0;
@@ -134,6 +138,13 @@ module cfr_slice_tb;
   int late_start;
   int sender_symbol;
 
+  // a start near a completion, whose outcome the slice chooses
+  bit start_open;
+  bit open_pulse;
+  int open_offset;
+  int open_played;
+  int open_dropped;
+
   int expected_underruns;
   int expected_framing;
   int underrun_pulses;
@@ -151,6 +162,9 @@ module cfr_slice_tb;
   logic [31:0] expect_data [LINE_DEPTH];
   int expect_symbol [LINE_DEPTH];
   int expect_position [LINE_DEPTH];
+  bit expect_open [LINE_DEPTH];
+  int expect_cut [LINE_DEPTH];
+  int last_sample_edge;
 
   bit armed;
   int reset_low_edges;
@@ -165,12 +179,16 @@ module cfr_slice_tb;
     queue_count = 0;
     process_slot = -1;
     late_start = -1;
+    start_open = 1'b0;
     underrun_due = 0;
     framing_due = 0;
     compare_from = now + RESET_ENTRY_CYCLES + TICK_TO_SAMPLE_CYCLES;
     for (int i = 0; i < LINE_DEPTH; i++) begin
       expect_valid[i] = 1'b0;
+      expect_open[i] = 1'b0;
+      expect_cut[i] = 0;
     end
+    last_sample_edge = -1;
   endfunction
 
   function automatic int queue_slot(int position);
@@ -198,8 +216,9 @@ module cfr_slice_tb;
       fail($sformatf("symbol %0d completed %0d cycles after its last beat although both signal buffers were held",
                      entry_symbol[process_slot], completion));
     end
-    if (late_start >= 0 && now - late_start < JUDGE_WINDOW) begin
-      fail($sformatf("completion %0d cycles after a start, too close to judge", now - late_start));
+    if (late_start >= 0 && now - READY_DELAY - late_start <= JUDGE_WINDOW) begin
+      fail($sformatf("completion %0d cycles after a start that dropped it, too close to judge",
+                     now - READY_DELAY - late_start));
     end
     process_slot = -1;
     late_start = -1;
@@ -241,13 +260,40 @@ module cfr_slice_tb;
     end
   endfunction
 
+  // completion edge of a symbol, or -1 while it can still wait for a signal buffer
+  function automatic int completion_edge(int slot, int now);
+    if (entry_done[slot] >= 0) begin
+      return entry_done[slot] - READY_DELAY;
+    end
+    if (entry_beats[slot] == 1024 && entry_free_early[slot] && entry_free_late[slot]
+        && now > entry_last[slot] + BUFFER_TAKE_CYCLES + BUFFER_GUARD) begin
+      return entry_last[slot] + COMPLETION_CYCLES - READY_DELAY;
+    end
+    return -1;
+  endfunction
+
   function automatic void lane_start(int prefix, int now);
     int slot;
+    int completion;
     lane_starts++;
     lane_prefix = prefix;
     lane_length = prefix + SYMBOL_SAMPLES;
     lane_index = 0;
     slot = queue_count > 0 ? queue_head : -1;
+    completion = slot >= 0 ? completion_edge(slot, now) : -1;
+
+    // within the window either outcome is correct, and the first sample tells which one the slice took
+    if (completion >= 0 && now - completion >= -JUDGE_WINDOW && now - completion <= JUDGE_WINDOW) begin
+      lane_symbol = entry_symbol[slot];
+      lane_playing = 1'b1;
+      start_open = 1'b1;
+      open_pulse = 1'b0;
+      open_offset = now - completion;
+      queue_head = (queue_head + 1) % QUEUE_DEPTH;
+      queue_count--;
+      return;
+    end
+
     if (slot >= 0 && entry_done[slot] >= 0) begin
       lane_symbol = entry_symbol[slot];
       lane_playing = 1'b1;
@@ -303,21 +349,88 @@ module cfr_slice_tb;
     end
   endfunction
 
+  // a symbol whose sample at this playout position is the given value, to name it in a mismatch
+  function automatic string sample_owner(int expected, int position, int prefix, logic [31:0] data);
+    if (data === 32'h0) begin
+      return " (zero)";
+    end
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      if (symbol != expected && playout_sample(symbol, position, prefix) === data) begin
+        return $sformatf(" (that of symbol %0d)", symbol);
+      end
+    end
+    return "";
+  endfunction
+
+  // the symbol's own first sample means played, and zeros or no sample mean dropped
+  function automatic void resolve_start(int now, int line);
+    bit played;
+    bit dropped;
+    played = out_valid === 1'b1 && out_data === expect_data[line] && expect_data[line] !== 32'h0;
+    dropped = lane_started ? out_valid === 1'b1 && out_data === 32'h0 : out_valid === 1'b0;
+    start_open = 1'b0;
+    expect_open[line] = 1'b0;
+    if (played) begin
+      lane_started = 1'b1;
+      symbols_played++;
+      open_played++;
+      if (open_pulse) begin
+        fail($sformatf("sts_underrun at a start %0d cycles from a completion that played symbol %0d",
+                       open_offset, lane_symbol));
+      end
+      $display("start %0d cycles from the completion of symbol %0d: played", open_offset, lane_symbol);
+      return;
+    end
+    if (!dropped) begin
+      fail($sformatf("start %0d cycles from the completion of symbol %0d neither played it nor dropped it",
+                     open_offset, lane_symbol));
+      return;
+    end
+    open_dropped++;
+    $display("start %0d cycles from the completion of symbol %0d: dropped", open_offset, lane_symbol);
+    lane_symbol = -1;
+    expect_data[line] = 32'h0;
+    if (!lane_started) begin
+      lane_playing = 1'b0;
+      expect_valid[line] = 1'b0;
+      if (open_pulse) begin
+        fail("sts_underrun at a start of a lane that has played no symbol");
+      end
+      return;
+    end
+    expected_underruns++;
+    if (!open_pulse) begin
+      underrun_due++;
+    end
+    if (!allow_underrun) begin
+      fail($sformatf("underrun at edge %0d", now));
+    end
+  endfunction
+
   function automatic void check_lane(int now);
     int line;
     line = now % LINE_DEPTH;
     if (now >= compare_from) begin
+      if (expect_open[line]) begin
+        resolve_start(now, line);
+      end
       if (out_valid !== expect_valid[line]) begin
         mismatches++;
         fail($sformatf("out_valid %b at edge %0d, expected %b (symbol %0d, sample %0d)",
                        out_valid, now, expect_valid[line], expect_symbol[line], expect_position[line]));
       end else if (expect_valid[line] && out_data !== expect_data[line]) begin
         mismatches++;
-        fail($sformatf("sample %0d of symbol %0d is %h at edge %0d, expected %h",
-                       expect_position[line], expect_symbol[line], out_data, now, expect_data[line]));
+        fail($sformatf("sample %0d of symbol %0d is %h%s at edge %0d, expected %h%s",
+                       expect_position[line], expect_symbol[line], out_data,
+                       sample_owner(expect_symbol[line], expect_position[line], lane_prefix, out_data),
+                       now, expect_data[line],
+                       expect_cut[line] > 0 ? $sformatf(", the last sample before a start %0d cycle%s after its tick",
+                                                        expect_cut[line], expect_cut[line] > 1 ? "s" : "") : ""));
       end
     end
     expect_valid[line] = 1'b0;
+    expect_open[line] = 1'b0;
+    expect_cut[line] = 0;
   endfunction
 
   function automatic void lane_step(int now);
@@ -330,6 +443,9 @@ module cfr_slice_tb;
     end
     line = (now + TICK_TO_SAMPLE_CYCLES) % LINE_DEPTH;
     if (tmr_start) begin
+      if (last_sample_edge > now) begin
+        expect_cut[last_sample_edge % LINE_DEPTH] = now + TICK_TO_SAMPLE_CYCLES - last_sample_edge;
+      end
       lane_start(int'(tmr_prefix), now);
     end else if (lane_playing) begin
       lane_index++;
@@ -342,6 +458,8 @@ module cfr_slice_tb;
       expect_data[line] = playout_sample(lane_symbol, lane_index, lane_prefix);
       expect_symbol[line] = lane_symbol;
       expect_position[line] = lane_index;
+      expect_open[line] = start_open && lane_index == 0;
+      last_sample_edge = now + TICK_TO_SAMPLE_CYCLES;
     end
   endfunction
 
@@ -349,7 +467,9 @@ module cfr_slice_tb;
   function automatic void check_pulses();
     if (sts_underrun === 1'b1) begin
       underrun_pulses++;
-      if (underrun_due == 0) begin
+      if (underrun_due == 0 && start_open && !open_pulse) begin
+        open_pulse = 1'b1;
+      end else if (underrun_due == 0) begin
         fail("sts_underrun without an underrun");
       end else begin
         underrun_due--;
@@ -438,13 +558,17 @@ module cfr_slice_tb;
     end
   endtask
 
-  task automatic end_run();
+  function automatic void summary();
     $display("%s: %0d symbols played, %0d mismatching samples, %0d underruns, %0d framing errors, symbol time %0d cycles",
              test_name, symbols_played, mismatches, underrun_pulses, framing_pulses, symbol_time_max);
+  endfunction
+
+  task automatic end_run();
+    summary();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      $display("BENCH FAIL: %0d errors in test %s", error_count, run_name);
     end
     $finish;
   endtask
@@ -468,6 +592,8 @@ module cfr_slice_tb;
   int start_request = -1;
   int start_prefix = 0;
   int last_start = -1;
+  int last_tick = -1;
+  int start_gap = -1;
 
   always @(clk_drive) begin : ticks
     tmr_start = 1'b0;
@@ -478,6 +604,7 @@ module cfr_slice_tb;
       tmr_prefix = 11'(start_prefix);
       start_request = -1;
       last_start = cycle + 1;
+      start_gap = last_start - last_tick;
     end else begin
       tick_accumulator += TICK_STEP;
       tmr_tick = tick_accumulator >= TICK_MODULUS;
@@ -486,7 +613,20 @@ module cfr_slice_tb;
       end
       tmr_prefix = 11'($urandom);
     end
+    if (tmr_tick) begin
+      last_tick = cycle + 1;
+    end
   end
+
+  // first tick at or after an edge, on the grid of the last start
+  function automatic int tick_from(int from);
+    int tick;
+    tick = last_start;
+    for (int j = 1; tick < from; j++) begin
+      tick = last_start + (j * TICK_MODULUS + TICK_STEP - 1) / TICK_STEP;
+    end
+    return tick;
+  endfunction
 
   task automatic start_at(input int target, input int prefix);
     wait_until(target - 1);
@@ -831,6 +971,187 @@ module cfr_slice_tb;
     end
   endtask
 
+  // starts from before to after a completion, each followed by a slot whose symbol is on time
+  task automatic test_start_near_completion();
+    int index;
+    int next;
+    int symbol;
+    int ready_edge;
+    int windows;
+    load_case("workload", index);
+    allow_underrun = 1'b1;
+    bring_up();
+    write_twiddles(1'b0);
+    windows = 2 * JUDGE_WINDOW + 3;
+    watchdog_cycles = cycle + 70000 * windows + 80000;
+
+    // the lane has played a symbol, so a dropped one underruns
+    send_symbol(index, define_symbol(index, 0, 0), cycle + 1);
+    wait_ready();
+    start_at(cycle + 100, PREFIX_NORMAL);
+
+    // one start outside the window at each end
+    next = 1;
+    for (int offset = -JUDGE_WINDOW - 1; offset <= JUDGE_WINDOW + 1; offset++) begin
+      symbol = define_symbol(index, next % 4, next / 4 % 8);
+      if (playout_sample(symbol, 0, PREFIX_NORMAL) === 32'h0) begin
+        fail($sformatf("symbol %0d starts with a zero sample, so its outcome cannot be told", symbol));
+      end
+      send_symbol(index, symbol, cycle + 1);
+      ready_edge = entry_last[process_slot] + COMPLETION_CYCLES;
+      fork
+        start_at(ready_edge - READY_DELAY + offset, PREFIX_NORMAL);
+        send_symbol(index, define_symbol(index, (next + 1) % 4, (next + 1) / 4 % 8), ready_edge);
+      join
+      ready_edge = entry_last[process_slot] + COMPLETION_CYCLES;
+      start_at(ready_edge + 50, PREFIX_NORMAL);
+      next += 2;
+    end
+    wait_lane_idle();
+    if (open_played + open_dropped != 2 * JUDGE_WINDOW + 1) begin
+      fail($sformatf("%0d starts played and %0d dropped inside the window, expected %0d in all",
+                     open_played, open_dropped, 2 * JUDGE_WINDOW + 1));
+    end
+    if (symbols_played != windows + 2 + open_played) begin
+      fail($sformatf("%0d symbols played, expected %0d", symbols_played, windows + 2 + open_played));
+    end
+    if (expected_underruns != 1 + open_dropped) begin
+      fail($sformatf("%0d underruns, expected %0d", expected_underruns, 1 + open_dropped));
+    end
+  endtask
+
+  // the first burst after reset completes long after the lane's first start, and later bursts come on time
+  task automatic test_first_start();
+    int index;
+    int first_beat;
+    int slot_start;
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 5 * SLOT_CYCLES + 40000;
+
+    // the first symbol completes 2,000 cycles after the first start
+    first_beat = cycle + 100;
+    slot_start = first_beat + 1023 + COMPLETION_CYCLES - 2000;
+    send_symbol(index, define_symbol(index, 0, 5), first_beat);
+    fork
+      begin
+        for (int s = 1; s < 4; s++) begin
+          wait_ready();
+          send_symbol(index, define_symbol(index, s, 5), cycle + 1);
+        end
+      end
+      begin
+        for (int slot = 0; slot < 4; slot++) begin
+          start_at(slot_start + slot * SLOT_CYCLES, PREFIX_NORMAL);
+        end
+      end
+    join
+    wait_lane_idle();
+    if (symbols_played != 3 || expected_underruns != 0) begin
+      fail($sformatf("%0d symbols played and %0d underruns, expected 3 and none", symbols_played, expected_underruns));
+    end
+  endtask
+
+  // starts one and two cycles after a tick cut playouts in the prefix and in the body, and each cut
+  // changes the output scale
+  task automatic test_start_after_tick();
+    int cases [4];
+    int symbols [6];
+    int slot_start;
+    string names [4] = '{"workload", "low_level", "full_scale", "twiddle_points"};
+    foreach (names[i]) begin
+      load_case(names[i], cases[i]);
+    end
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 320000;
+    foreach (symbols[s]) begin
+      symbols[s] = define_symbol(cases[s % 4], 0, (s + s / 4) % case_antennas(cases[s % 4]));
+    end
+
+    // two symbols wait and the third waits for a buffer
+    send_symbol(cases[0], symbols[0], cycle + 1);
+    wait_ready();
+    send_symbol(cases[1], symbols[1], cycle + 1);
+    wait_ready();
+    send_symbol(cases[2], symbols[2], cycle + 1);
+
+    // one cycle after a tick, in the prefix
+    start_at(cycle + 100, PREFIX_NORMAL);
+    start_after_tick(last_start + 600, 1);
+
+    // two cycles after a tick, in the body
+    wait_ready();
+    send_symbol(cases[3], symbols[3], cycle + 1);
+    start_after_tick(cycle + 100, 2);
+
+    // the playout of the third symbol ends, so the fourth and fifth complete
+    wait_ready();
+    send_symbol(cases[0], symbols[4], cycle + 1);
+    wait_ready();
+    slot_start = cycle + 100;
+    start_at(slot_start, PREFIX_NORMAL);
+    fork
+      start_after_tick(slot_start + 600, 2);
+      begin
+        wait_ready();
+        send_symbol(cases[1], symbols[5], cycle + 1);
+      end
+    join
+
+    // one cycle after a tick, in the body
+    wait_ready();
+    start_after_tick(cycle + 100, 1);
+    wait_lane_idle();
+    if (symbols_played != 6) begin
+      fail($sformatf("%0d symbols played, expected 6", symbols_played));
+    end
+  endtask
+
+  task automatic start_after_tick(input int from, input int gap);
+    start_at(tick_from(from) + gap, PREFIX_NORMAL);
+    if (start_gap != gap) begin
+      fail($sformatf("start came %0d cycles after a tick, expected %0d", start_gap, gap));
+    end
+  endtask
+
+  // symbols offered one a slot and starts only in slots 0, 3, 5, 6, 7 and 8
+  task automatic test_oldest_buffer();
+    int index;
+    int slot_start;
+    int lead;
+    bit start_in [9] = '{1, 0, 0, 1, 0, 1, 1, 1, 1};
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 11 * SLOT_CYCLES;
+
+    lead = 1023 + COMPLETION_CYCLES + 100;
+    slot_start = cycle + 10 + lead;
+    fork
+      begin
+        for (int s = 0; s < 6; s++) begin
+          send_symbol(index, define_symbol(index, s % 4, 2 + s / 4), slot_start + s * SLOT_CYCLES - lead);
+        end
+      end
+      begin
+        foreach (start_in[slot]) begin
+          if (start_in[slot]) begin
+            start_at(slot_start + slot * SLOT_CYCLES, PREFIX_NORMAL);
+          end
+        end
+      end
+    join
+    wait_lane_idle();
+    if (symbols_played != 6) begin
+      fail($sformatf("%0d symbols played, expected 6", symbols_played));
+    end
+  endtask
+
   function automatic void bench_init();
     model_reset(0);
     armed = 1'b0;
@@ -850,18 +1171,13 @@ module cfr_slice_tb;
     symbol_time_max = 0;
     pulse_wait = 0;
     sender_symbol = 0;
+    open_played = 0;
+    open_dropped = 0;
   endfunction
 
-  initial begin
+  task automatic run_test(input string name);
     string names [$];
-    // a value written before the first delay of an initial block reads stale in Verilator once another
-    // process changes it, so the bench state is set after one
-    #0.1;
-    bench_init();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    case (test_name)
+    case (name)
       "workload": test_workload();
       "clip": begin
         names = '{"clip_none", "clip_heavy", "clip_zero", "clip_light"};
@@ -880,10 +1196,42 @@ module cfr_slice_tb;
       "underrun": test_underrun();
       "buffer_order": test_buffer_order();
       "reset": test_reset();
-      default: fail($sformatf("no test named %s", test_name));
+      "start_near_completion": test_start_near_completion();
+      "first_start": test_first_start();
+      "start_after_tick": test_start_after_tick();
+      "oldest_buffer": test_oldest_buffer();
+      default: fail($sformatf("no test named %s", name));
     endcase
-    wait_cycles(1);
-    check_counts();
+  endtask
+
+  // a run can list several tests, separated by commas, and each starts from its own reset
+  initial begin
+    string tests [$];
+    int from;
+    // a value written before the first delay of an initial block reads stale in Verilator once another
+    // process changes it, so the bench state is set after one
+    #0.1;
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    from = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        summary();
+      end
+      bench_init();
+      test_name = tests[i];
+      run_test(test_name);
+      wait_cycles(1);
+      check_counts();
+    end
     end_run();
   end
 
