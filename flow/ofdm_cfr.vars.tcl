@@ -57,7 +57,7 @@ set scan_first_chain 16
 set scan_strip 10.0
 set scan_only_pins {*/SI *scan_in?*?}
 set scan_fold 1
-set scan_excluded {*_sync*}
+set scan_excluded {u_core_reset_sync.* u_apb_reset_sync.*}
 set scan_port_buffer BUFx2_ASAP7_75t_R
 # the scan enable tree is built on estimated wires with a third of the slew limit in hand
 set scan_enable_slew_margin 30

@@ -275,7 +275,7 @@ def check_scan(report, layout, chains, scan_ports, excluded=()):
     report.check("scan chains", complete == chains, f"{complete} of {chains} chains run from scan_in to scan_out")
     missing = len(flops - seen) - scan_ports
     report.check("scan flops on chains", missing <= 0, f"{len(seen)} of {len(flops)} scan flops are on a chain")
-    report.check("plain flops", not plain_flops, f"{len(plain_flops)} registers without scan but the synchronizers"
+    report.check("plain flops", not plain_flops, f"{len(plain_flops)} registers without scan but the reset synchronizers"
                  + (f", such as {plain_flops[0]}" if plain_flops else ""))
 
 
@@ -427,7 +427,10 @@ def check_top(report, layout, settings, sizes, variant, pins=None):
     check_routing_layers(report, settings, layout, ROOT / "signoff/ofdm_cfr.limits.toml", layers)
     slice_chains = 2 * len(slices)
     own = settings["scan_chain_clocks"].split()
-    check_scan(report, layout, slice_chains + sum(int(count) for count in own[1::2]), 0, settings["scan_excluded"].split())
+    # only the reset synchronizers of the top's RTL may stay plain, whatever the flow excludes
+    synchronizers = re.findall(r"^\s*cfr_reset_sync\s+(\w+)", (ROOT / "rtl/ofdm_cfr.sv").read_text(), re.M)
+    report.check("reset synchronizers", bool(synchronizers), f"{len(synchronizers)} in the RTL: {', '.join(synchronizers)}")
+    check_scan(report, layout, slice_chains + sum(int(count) for count in own[1::2]), 0, [f"{name}.*" for name in synchronizers])
 
 
 def check_kept_pins(report, layout, other_path):
