@@ -1,6 +1,8 @@
 # outline
+# the core height was fixed at RTL freeze from the planned utilization, and later changes keep it
 set core_utilization 0.53
 set area_growth 1.30
+set core_row_pairs 305
 set core_margin 1.08
 set macro_row_margin 5.0
 

@@ -4,8 +4,9 @@ load_design 1_synth.v
 read_constraints
 
 # outline
-# the macro row sets the width. The height gives the planned utilization once the cells have grown by
-# scan, repair, the clock tree and hold buffers (area_growth).
+# the macro row sets the width. The height is the frozen one, and the height that gives the planned
+# utilization once the cells have grown by scan, repair, the clock tree and hold buffers (area_growth) is
+# reported beside it.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,12 +25,12 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set row_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_master] getHeight]]
 set core_width [expr {[llength $buffer_order] * $pair_width + 2 * $macro_row_margin}]
-set core_height [expr {($cell_area * $area_growth + $macro_area) / ($core_utilization * $core_width)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set planned_height [expr {($cell_area * $area_growth + $macro_area) / ($core_utilization * $core_width)}]
+set core_height [expr {$core_row_pairs * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.0f um2 (x %.2f planned), macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $area_growth $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2 (x %.2f planned), macros %.0f um2, core %.2f x %.2f um (%.2f um planned), die %.2f x %.2f um" \
+  $cell_area $area_growth $macro_area $core_width $core_height $planned_height $die_width $die_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
