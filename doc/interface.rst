@@ -109,8 +109,8 @@ Ports of cfr_slice
 
 Every slice port but ``clk``, ``scan_en`` and ``scan_mode`` is registered
 inside the slice beside its pin, and every top signal to or from a slice is
-registered in the spine beside it. The slice's budgets therefore split the
-period evenly with the top. Every port is on the slice's north edge.
+registered in the spine beside it. The slice's functional budgets therefore
+split the period evenly with the top. Every port is on the slice's north edge.
 
 ==========================  ===  =====  =====  ============  ==============================================
 Port                        Dir  Width  Clock  Budget        Function
@@ -119,8 +119,8 @@ Port                        Dir  Width  Clock  Budget        Function
 ``rst_n``                   in   1      clk    500 ps        synchronous core reset, active low
 ``scan_en``                 in   1                           shift enable, a buffered net
 ``scan_mode``               in   1                           test mode, a buffered net
-``scan_in[3:0]``            in   4      clk    5 ns (shift)  chain inputs
-``scan_out[3:0]``           out  4      clk    5 ns (shift)  chain outputs
+``scan_in[3:0]``            in   4      clk    3 ns (shift)  chain inputs
+``scan_out[3:0]``           out  4      clk    3 ns (shift)  chain outputs
 ``in_valid``                in   1      clk    500 ps        a beat for this antenna
 ``in_first``                in   1      clk    500 ps        the beat is a symbol's first
 ``in_data[63:0]``           in   64     clk    500 ps        two subcarriers, as ``pc_data``
@@ -173,7 +173,11 @@ Address         Name               Access            Reset   Fields
 
 A read of SYMBOL_NUMBER returns the number that the next strobe takes. A write
 of 14 or 15 is taken as 0 and reads back as 0. A write of STATUS does nothing.
-A write of any value to UNDERRUNS[a] or FRAMING_ERRORS[a] clears it. A write
+A write of any value to UNDERRUNS[a] or FRAMING_ERRORS[a] clears it. A lane's
+underrun or an antenna's framing error is counted within 16 ``clk`` cycles of
+the start tick or of the transfer of ``pc_first``. STATUS and the counters show
+the state of at most 16 ``clk`` cycles before the register file performs the
+access, which it does between the access's setup phase and its completion. A write
 of TWIDDLE[k-1] is sent to both twiddle macros of every slice and takes effect
 before any later APB access completes. The twiddle table has no reset value
 and survives a core reset.
@@ -211,8 +215,9 @@ Strobe timing
 ``sym_strobe`` is a one-cycle pulse. At the nominal rate strobes come every
 35,677 or 35,678 cycles for a normal-prefix slot and 36,198 cycles after the
 strobe of a long-prefix slot, so every slot holds its prefix and 2,048 ticks
-exactly. Strobes are ignored during a core reset and until SYMBOL_NUMBER has
-been written after it.
+exactly. Strobes are ignored from the seventh ``clk`` edge after ``rst_n``
+falls (Resets) to the end of the core reset, and until SYMBOL_NUMBER has been
+written after it.
 
 Upconverter timing
 ------------------
@@ -273,9 +278,10 @@ Where the order is free, either outcome is correct.
        cycles after it applies to the next. Between the two the order is
        free. A symbol keeps its configuration to the end of its playout.
    * - Write of PREFIX_NORMAL, PREFIX_LONG or START_DELAY[a] during a slot
-     - Takes effect at the next strobe. A write within 16 ``clk`` cycles of a
-       strobe can take effect at that strobe or the next, and the order is
-       free.
+     - Takes effect at the next strobe. A write whose access completes at
+       least 16 ``clk`` cycles before a strobe takes effect at it. A write whose
+       setup phase comes after the strobe takes effect at the next. Between the
+       two the order is free.
    * - Write of SYMBOL_NUMBER near a strobe
      - A strobe more than 16 ``clk`` cycles after the write's access completes
        takes the written number. Within that time the order is free.
@@ -292,10 +298,12 @@ Where the order is free, either outcome is correct.
    * - APB access at the end of presetn
      - The bridge starts a request when it first sees ``apb_psel``, in either
        phase, so an access whose setup phase falls in the last cycles of
-       presetn or in the first cycle after it completes normally.
+       presetn or in the first cycle after it completes normally, within 10
+       ``pclk`` cycles of presetn rising.
    * - presetn during an access
-     - The access ends without ``apb_pready``. A write is applied once or not
-       at all. Read data is lost. The next access after presetn completes
+     - The access ends without ``apb_pready``, which can still rise at the
+       first two ``pclk`` edges of presetn (Resets). A write is applied once or
+       not at all. Read data is lost. The next access after presetn completes
        normally.
    * - Strobe early (before the slot's prefix and 2,048 ticks have passed)
      - The strobe opens a new slot. It restarts the ticks, advances the symbol
@@ -324,10 +332,16 @@ Where the order is free, either outcome is correct.
    * - ``pc_first`` in the middle of a load
      - The distributor restarts its count with this beat. The slice abandons
        the partial symbol, loads the new one from this beat and counts a
-       framing error. The abandoned symbol never reaches the lane.
-   * - Beats before the first ``pc_first`` after a core reset
-     - They are transferred while ``pc_ready[a]`` is high and dropped by the
-       slice, which counts nothing.
+       framing error. The abandoned symbol never reaches the lane. A late
+       symbol that is abandoned so leaves no mark: the new load is not late
+       and plays at the next start, so the lane's later symbols each follow a
+       slot late until a burst is skipped. Keeping the mark would drop about
+       nine slots instead, because the new load holds the slice past the next
+       burst's lead.
+   * - Beats before the first ``pc_first`` after a core reset, and beats after
+       a burst's beat 1,024 without a new ``pc_first``
+     - They are transferred while ``pc_ready[a]`` is high, count toward no
+       burst and are dropped by the slice, which counts nothing.
    * - Underrun
      - A lane that finds no complete symbol at a start marks the symbol that is
        loading or in process late and drops it when it completes. A lane that
@@ -362,7 +376,13 @@ Resets
 
 ``rst_n`` must be low for at least 32 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles. Either can be asserted at any time, alone or with the
-other. A core reset keeps the twiddle table, but returns every register to its
+other. A core reset reaches the ports at the seventh ``clk`` edge after
+``rst_n`` falls. Until then the precoder can transfer beats and a strobe can
+reach the timer, and what is taken or started then is cleared by the reset.
+``pc_ready`` rises within 16 ``clk`` cycles of ``rst_n`` rising.
+``apb_pready`` can still rise at the first two ``pclk`` edges of presetn, or
+three if the first edge misses the assertion. A core reset keeps the twiddle
+table, but returns every register to its
 reset value, so after it software writes the configuration, START_DELAY[0] to
 START_DELAY[7] and then SYMBOL_NUMBER, with the number of the symbol that the
 next strobe opens. No lane sends anything before that write. A presetn alone
@@ -581,13 +601,13 @@ simulation of each routed outline traced them.
 ===================  ========  ==========  ===================
 Chains               Clock     Flip-flops  ``scan_out`` gives
 ===================  ========  ==========  ===================
-0, 2, 4, ... 14      ``clk``   3,110       the bit shifted in
-1, 3, 5, ... 15      ``clk``   3,109       the bit inverted
-16                   ``clk``   5,803       the bit inverted
-17                   ``pclk``  80          the bit shifted in
+0, 2, 4, ... 14      ``clk``   3,118       the bit shifted in
+1, 3, 5, ... 15      ``clk``   3,117       the bit inverted
+16                   ``clk``   5,805       the bit inverted
+17                   ``pclk``  84          the bit shifted in
 ===================  ========  ==========  ===================
 
-Chain 16 sets the time of one load, 5,803 shift cycles or 58.0 us at 100 MHz.
+Chain 16 sets the time of one load, 5,805 shift cycles or 58.1 us at 100 MHz.
 
 Estimates
 ---------
