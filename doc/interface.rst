@@ -419,8 +419,8 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 24, the ``make signoff`` of release 1.2 (commit a58ee0a), unless another run is
-named; release 1.3 (commit 1e5e087, run 27) has the same layouts, byte for byte.
+section come from run 28, the ``make signoff`` of release 1.4 (commit 5a80e07), unless another run is
+named.
 
 =========  ============  ==========  ======================  ====================
 Outline    Die, um       Area, um2   Spine                   North row of slices
@@ -529,14 +529,14 @@ VDD   (40 + 40i, 40 + 40j)      40 um  2 um                       198 / 176
 
 The reduced outline loses the top row of VDD bumps (y = 360 um), whose pads would cross the new
 north edge. The supply current is the sign-off's power at TT on the workload run divided by 0.7 V.
-The sign-off counts each slice with the 113.2 mW of the slice's own run, so the eight slices draw
-905.6 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
+The sign-off counts each slice with the 113.1 mW of the slice's own run, so the eight slices draw
+904.5 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
 
 =======  ===============  ====================  ================  ================
 Outline  Power (TT)       Current of each rail  Mean, VDD bump    Mean, VSS bump
 =======  ===============  ====================  ================  ================
-full     915.3 mW         1.3076 A              6.60 mA           6.60 mA
-reduced  914.8 mW         1.3069 A              7.43 mA           6.60 mA
+full     914.2 mW         1.3060 A              6.60 mA           6.60 mA
+reduced  913.9 mW         1.3055 A              7.42 mA           6.59 mA
 =======  ===============  ====================  ================  ================
 
 Static IR drop
@@ -560,22 +560,21 @@ Like the currents, these figures are estimates.
 =======================================  ==========  ==========  =============  =============  =====
 Level                                    VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
 =======================================  ==========  ==========  =============  =============  =====
-slice (sign-off, run 24)                 0.50%       0.49%       0.50%          0.49%          0.8%
-top (hierarchical sign-off, run 25)      0.75%       0.83%       0.82%          0.78%          2.2%
-sum                                      1.25%       1.32%       1.32%          1.27%          3%
-flat (power group, run 24)               1.83%       1.91%       1.84%          1.91%          3%
-top (project's own analysis, run 25)     1.57%       1.64%       1.73%          1.18%          2.2%
+slice (sign-off, run 28)                 0.37%       0.55%       0.37%          0.55%          0.8%
+top (hierarchical sign-off, run 28)      0.84%       0.80%       0.82%          0.80%          2.2%
+sum                                      1.21%       1.35%       1.19%          1.35%          3%
+flat (power group, run 28)               1.82%       1.90%       1.83%          1.91%          3%
+top (project's own analysis, run 28)     1.57%       1.64%       1.72%          1.19%          2.2%
 =======================================  ==========  ==========  =============  =============  =====
 
-The sum adds the worst point of each level, which lie in different places, and lies 0.5 to 0.6
+The sum adds the worst point of each level, which lie in different places, and lies 0.55 to 0.64
 points under the flat figure: the hierarchical top takes each strap piece's current at its crossing
 and the slice's own analysis holds its straps at the supply, so neither counts the current that runs
 along a slice's M5 strap between two crossings, 5.4 um apart. The flat figure is the bound, and the
 slice's draw is uneven: much of it is near its twiddle SRAMs and multipliers, and on both nets of the
 full outline the flat worst point is a supply pin of one SRAM in slice 0
 (``u_engine.g_twiddle[1].u_table.u_macro``). The flat figures come from the flat layouts' power groups
-of run 24, the reduced outline's run again on run 24's build (``runs/24-release-1.2.rst``); neither
-flat layout has a whole-run verdict. The project's own grid analysis (``make ir-top``) spreads each
+of run 28, partial runs; neither flat layout has a whole-run verdict. The project's own grid analysis (``make ir-top``) spreads each
 slice's current along its strap pieces and reads higher than the hierarchical sign-off. With the
 straps uncut (release 1.2), the hierarchical sign-off took each strap's whole current at its middle
 and read 7.63% and 7.54% (full) and 7.27% and 6.87% (reduced).

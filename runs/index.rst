@@ -10,8 +10,9 @@ sign-off's own, from its extraction at every corner; the others are the flow's. 
 counts the slices as placed area.
 
 The RTL was frozen at commit d6a405e, after the changes that run 14 records. Runs 15 to 18 build
-the same RTL, and runs 19 and 20 the one change after freeze that the specification lists (the clip
-lanes' registers declared from bit 0).
+the same RTL, runs 19 to 27 the first change after freeze that the specification lists (the clip
+lanes' registers declared from bit 0), and run 28 the slice's playout repair and the top's data
+synchronizers in the scan chains (specification, "Changes after RTL freeze").
 
 .. csv-table::
    :header: "Run", "Level", "Width", "Stage", "WNS ps", "TNS ns", "Hold ps", "Overflow", "DRC", "Cells", "Util"
@@ -89,3 +90,7 @@ lanes' registers declared from bit 0).
    "`27 <27-release-1.3.rst>`__", "top", "16", "release sign-off full, PASS", "+33.8 so", "0", "+14.0 so", "0", "0", "26,017", "83%"
    "`27 <27-release-1.3.rst>`__", "top", "16", "release sign-off reduced, PASS", "+30.9 so", "0", "+11.6 so", "0", "0", "26,077", "88%"
    "`27 <27-release-1.3.rst>`__", "block", "16", "flat groups full / reduced in make signoff (4 h 41 min), every check passed", "+9.8 / +26.6 so", "0", "+12.1 / +11.6 so", "n/a", "n/a", "n/a", "n/a"
+   "`28 <28-release-1.4.rst>`__", "slice", "16", "release sign-off, playout repair, PASS", "+17.1 so", "0", "+13.6 so", "0", "0", "40,765", "52.8%"
+   "`28 <28-release-1.4.rst>`__", "top", "16", "release sign-off full, synchronizers in the chains, PASS", "+24.1 so", "0", "+10.0 so", "0", "0", "24,944", "83%"
+   "`28 <28-release-1.4.rst>`__", "top", "16", "release sign-off reduced, PASS", "+40.0 so", "0", "+13.4 so", "0", "0", "27,167", "88%"
+   "`28 <28-release-1.4.rst>`__", "block", "16", "flat groups full / reduced in make signoff (4 h 59 min), full slack failed", "-6.3 / +5.8 so", "-0.006 / 0 so", "+10.0 / +13.5 so", "n/a", "n/a", "n/a", "n/a"
