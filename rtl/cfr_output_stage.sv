@@ -44,6 +44,7 @@ module cfr_output_stage (
   logic [10:0] position;
 
   assign take = start & sym_ready;
+  assign sym_take = take;
   assign empty = start & !sym_ready & started;
   assign lost = start & !sym_ready;
   assign time_now = start ? 11'(0 - prefix) : time_next;
@@ -84,12 +85,10 @@ module cfr_output_stage (
     if (!rst_n) begin
       mode <= IDLE;
       started <= 1'b0;
-      sym_take <= 1'b0;
       underrun <= 1'b0;
       play_done <= 1'b0;
       play_buffer <= 1'b0;
     end else begin
-      sym_take <= take;
       underrun <= empty;
       play_done <= tick & (mode == PLAY) & (start | last);
       if (tick & (mode == PLAY) & (start | last)) begin
