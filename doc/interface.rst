@@ -376,8 +376,10 @@ Resets
 
 ``rst_n`` must be low for at least 32 ``clk`` cycles and ``presetn`` for at
 least 4 ``pclk`` cycles. Either can be asserted at any time, alone or with the
-other. A core reset reaches the ports at the seventh ``clk`` edge after
-``rst_n`` falls. Until then the precoder can transfer beats and a strobe can
+other. A core reset reaches ``pc_ready`` and the strobe at the seventh ``clk``
+edge after ``rst_n`` falls. A sample already on its way can still leave a lane
+with ``uc_valid`` up to the eleventh edge, and the lanes are low from the
+twelfth. Until then the precoder can transfer beats and a strobe can
 reach the timer, and what is taken or started then is cleared by the reset.
 ``pc_ready`` rises within 16 ``clk`` cycles of ``rst_n`` rising.
 ``apb_pready`` can still rise at the first two ``pclk`` edges of presetn, or
