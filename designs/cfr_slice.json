@@ -59,7 +59,7 @@
       "+test=reset",
       "+test=buffer_order",
       "+test=first_start,start_near_completion",
-      "+test=start_after_tick",
+      "+test=start_after_tick,restart_next_cycle",
       "+test=oldest_buffer"
     ]
   },

@@ -26,6 +26,7 @@ module cfr_slice_tb;
 
   // in_ready rises at the completion edge, so the bench samples it high one edge later
   localparam int READY_DELAY = 1;
+  localparam int ACCEPT_MARGIN = 16;
 
   `include "tb/cfr_tb_vectors.svh"
 
@@ -590,6 +591,7 @@ module cfr_slice_tb;
   // ticks restart at every start, as the symbol timer gives them
   int tick_accumulator = 0;
   int start_request = -1;
+  int restart_request = -1;
   int start_prefix = 0;
   int last_start = -1;
   int last_tick = -1;
@@ -602,7 +604,8 @@ module cfr_slice_tb;
       tmr_tick = 1'b1;
       tmr_start = 1'b1;
       tmr_prefix = 11'(start_prefix);
-      start_request = -1;
+      start_request = restart_request;
+      restart_request = -1;
       last_start = cycle + 1;
       start_gap = last_start - last_tick;
     end else begin
@@ -633,6 +636,18 @@ module cfr_slice_tb;
     start_request = target;
     start_prefix = prefix;
     wait_until(target + 1);
+  endtask
+
+  // the second start comes one cycle after the first, with the same prefix
+  task automatic start_twice(input int target, input int prefix);
+    wait_until(target - 1);
+    start_request = target;
+    restart_request = target + 1;
+    start_prefix = prefix;
+    wait_until(target + 2);
+    if (start_gap != 1) begin
+      fail($sformatf("second start came %0d cycles after the first, expected 1", start_gap));
+    end
   endtask
 
   task automatic set_config(input int index);
@@ -1152,6 +1167,88 @@ module cfr_slice_tb;
     end
   endtask
 
+  int burst_end;
+
+  // a start in the cycle after a start cuts the first symbol and plays the next from its first prefix
+  // sample, and the later symbols, one a slot, each find a signal buffer free at pass 6
+  task automatic test_restart_next_cycle();
+    int index;
+    int symbols [6];
+    int slot_start;
+    load_case("workload", index);
+    allow_underrun = 1'b0;
+    bring_up();
+    write_twiddles(1'b0);
+    watchdog_cycles = cycle + 2 * (1024 + COMPLETION_CYCLES) + 6 * SLOT_CYCLES + 20000;
+    foreach (symbols[s]) begin
+      symbols[s] = define_symbol(index, s % 4, 3 + s / 4);
+    end
+    if (playout_sample(symbols[1], 0, PREFIX_NORMAL) === playout_sample(symbols[0], 0, PREFIX_NORMAL)) begin
+      fail($sformatf("symbols %0d and %0d start with the same sample, so the second start cannot be told",
+                     symbols[0], symbols[1]));
+    end
+
+    // symbols 0 and 1 wait in both signal buffers
+    burst_end = -1;
+    send_unheld(index, symbols[0], cycle + 1);
+    send_unheld(index, symbols[1], cycle + 1);
+    accept_unheld(symbols[2]);
+
+    // each burst begins 100 cycles into the slot before its own, once a signal buffer has been freed
+    slot_start = cycle + 100;
+    fork
+      begin
+        start_twice(slot_start, PREFIX_NORMAL);
+        check_playing(symbols[1]);
+        for (int s = 2; s < 6; s++) begin
+          start_at(slot_start + 1 + (s - 1) * SLOT_CYCLES, PREFIX_NORMAL);
+          check_playing(symbols[s]);
+        end
+      end
+      begin
+        for (int s = 2; s < 6; s++) begin
+          send_unheld(index, symbols[s], slot_start + 1 + (s - 2) * SLOT_CYCLES + 100);
+        end
+      end
+    join
+    wait_lane_idle();
+    if (symbols_played != 6) begin
+      fail($sformatf("%0d symbols played, expected 6", symbols_played));
+    end
+  endtask
+
+  task automatic check_playing(input int symbol);
+    if (!lane_playing || lane_symbol != symbol) begin
+      fail($sformatf("start at edge %0d plays symbol %0d, expected %0d", last_start, lane_symbol, symbol));
+    end
+  endtask
+
+  // with a signal buffer free at pass 6, in_ready is seen high COMPLETION_CYCLES after the last beat
+  task automatic accept_unheld(input int symbol);
+    int limit;
+    wait_until(0);
+    limit = (burst_end < 0 ? cycle : burst_end + COMPLETION_CYCLES) + ACCEPT_MARGIN;
+    while (in_ready !== 1'b1) begin
+      if (cycle >= limit) begin
+        fail($sformatf("burst of symbol %0d held: in_ready low at edge %0d, %0d cycles after the last beat before it",
+                       symbol, cycle, cycle - burst_end));
+        end_run();
+      end
+      @(clk_drive);
+    end
+  endtask
+
+  task automatic send_unheld(input int index, input int symbol, input int earliest);
+    wait_until(earliest);
+    accept_unheld(symbol);
+    send_symbol(index, symbol, cycle + 1);
+    if (process_slot < 0) begin
+      fail($sformatf("burst of symbol %0d was not taken", symbol));
+      end_run();
+    end
+    burst_end = entry_last[process_slot];
+  endtask
+
   function automatic void bench_init();
     model_reset(0);
     armed = 1'b0;
@@ -1200,6 +1297,7 @@ module cfr_slice_tb;
       "first_start": test_first_start();
       "start_after_tick": test_start_after_tick();
       "oldest_buffer": test_oldest_buffer();
+      "restart_next_cycle": test_restart_next_cycle();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
