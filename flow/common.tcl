@@ -99,6 +99,15 @@ proc read_constraints {} {
   }
 }
 
+# fabric inputs with the flat layout's margin
+proc tighten_fabric_inputs {margin} {
+  if {[info exists ::env(FLOW_SHIFT_SDC)]} {
+    set_mode func
+  }
+  set ports [get_ports {fab_in_data[*] fab_in_valid fab_out_credit}]
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {500 + $margin}] $ports
+}
+
 # buffers and inverters below a port
 # A net that the constraints hold constant has no slew to repair, so later repairs would shrink the
 # buffers that repair_design gave it with the case analysis lifted. They are kept as built.

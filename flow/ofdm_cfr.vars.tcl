@@ -86,5 +86,12 @@ set repair_setup_options -skip_pin_swap
 
 # routing stage
 set setup_margin 30
+# The flat layout's timing read the fabric inputs' paths to the first fabric stage 25 to 68 ps worse
+# than this stage's last report (release 1.4), and every other top path much closer. Its port
+# reference, the mean clock arrival, takes in the slices' registers and came 32 ps later, and a wire
+# from a south pin to the spine crosses a slice, whose own wires load it up to 36 ps more than the
+# abstract with the slices' metal laid under. The routing stage's repairs take those inputs' budget
+# this much tighter, and the reports read the constraints as written.
+set fabric_input_margin 70
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 set router_iterations 64

@@ -6,6 +6,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+tighten_fabric_inputs $fabric_input_margin
 
 # global route
 global_route -verbose -congestion_report_file $results/congestion.rpt
@@ -53,6 +54,7 @@ global_route -end_incremental
 detailed_route -output_drc $results/scan_enable_drc.rpt -droute_end_iter $router_iterations
 read_constraints
 set_propagated_clock [all_clocks]
+tighten_fabric_inputs $fabric_input_margin
 
 # repair on extracted wires
 # Sign-off finds the mean clock arrival of the finished tree afresh, and read port paths up to 21 ps
@@ -62,6 +64,8 @@ repair_on_routed_wires -extract_args [list -ext_model_file $platform/rcx_pattern
 
 # fill
 extract_without_slice_metal
+read_constraints
+set_propagated_clock [all_clocks]
 filler_placement $fill_cells
 global_connect
 check_placement
