@@ -421,7 +421,7 @@ Physical integration
 
 The block is handed over in two outlines of the same netlist, which differ only north of the slices
 (North strip below). Coordinates are in um from the die's lower left corner. The figures in this
-section come from run 28, the ``make signoff`` of release 1.4 (commit 5a80e07), unless another run is
+section come from run 29, the ``make signoff`` of release 1.5 (commit a3c5e36), unless another run is
 named.
 
 =========  ============  ==========  ======================  ====================
@@ -505,12 +505,12 @@ figures are in ps.
 ======  =======  ========================  ========================  ==========================
 Corner  Outline  ``clk``, port registers   ``pclk``, port registers  ``clk``, every flip-flop
 ======  =======  ========================  ========================  ==========================
-SS      full     694.1 +/- 20.2            369.2 +/- 3.6             721.6 to 766.2
-SS      reduced  737.8 +/- 21.0            271.1 +/- 4.5             765.0 to 810.1
-TT      full     504.5 +/- 25.4            267.6 +/- 2.8             527.8 to 567.8
-TT      reduced  539.7 +/- 21.8            198.6 +/- 3.4             554.3 to 600.2
-FF      full     395.4 +/- 38.6            209.8 +/- 3.6             409.5 to 472.4
-FF      reduced  425.2 +/- 33.7            157.5 +/- 6.1             433.1 to 489.9
+SS      full     752.7 +/- 24.0            280.7 +/- 6.9             774.3 to 828.2
+SS      reduced  729.3 +/- 17.4            344.9 +/- 5.8             762.5 to 801.8
+TT      full     547.6 +/- 21.4            207.7 +/- 3.0             565.7 to 617.0
+TT      reduced  533.0 +/- 12.8            249.8 +/- 4.7             557.8 to 582.5
+FF      full     430.1 +/- 34.9            167.1 +/- 9.4             441.4 to 502.8
+FF      reduced  419.5 +/- 13.3            196.5 +/- 8.0             437.9 to 471.0
 ======  =======  ========================  ========================  ==========================
 
 Supplies and bumps
@@ -531,14 +531,14 @@ VDD   (40 + 40i, 40 + 40j)      40 um  2 um                       198 / 176
 
 The reduced outline loses the top row of VDD bumps (y = 360 um), whose pads would cross the new
 north edge. The supply current is the sign-off's power at TT on the workload run divided by 0.7 V.
-The sign-off counts each slice with the 113.1 mW of the slice's own run, so the eight slices draw
-904.5 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
+The sign-off counts each slice with the 113.2 mW of the slice's own run, so the eight slices draw
+905.5 mW and the top's own cells the rest. Power and currents are estimates (see Estimates).
 
 =======  ===============  ====================  ================  ================
 Outline  Power (TT)       Current of each rail  Mean, VDD bump    Mean, VSS bump
 =======  ===============  ====================  ================  ================
-full     914.2 mW         1.3060 A              6.60 mA           6.60 mA
-reduced  913.9 mW         1.3055 A              7.42 mA           6.59 mA
+full     915.2 mW         1.3074 A              6.60 mA           6.60 mA
+reduced  914.6 mW         1.3066 A              7.42 mA           6.60 mA
 =======  ===============  ====================  ================  ================
 
 Static IR drop
@@ -562,21 +562,21 @@ Like the currents, these figures are estimates.
 =======================================  ==========  ==========  =============  =============  =====
 Level                                    VDD, full   VSS, full   VDD, reduced   VSS, reduced   Limit
 =======================================  ==========  ==========  =============  =============  =====
-slice (sign-off, run 28)                 0.37%       0.55%       0.37%          0.55%          0.8%
-top (hierarchical sign-off, run 28)      0.84%       0.80%       0.82%          0.80%          2.2%
-sum                                      1.21%       1.35%       1.19%          1.35%          3%
-flat (power group, run 28)               1.82%       1.90%       1.83%          1.91%          3%
-top (project's own analysis, run 28)     1.57%       1.64%       1.72%          1.19%          2.2%
+slice (sign-off, run 29)                 0.50%       0.49%       0.50%          0.49%          0.8%
+top (hierarchical sign-off, run 29)      0.87%       0.82%       0.82%          0.84%          2.2%
+sum                                      1.37%       1.31%       1.32%          1.33%          3%
+flat (power group, run 29)               1.82%       1.90%       1.83%          1.90%          3%
+top (project's own analysis, run 29)     1.57%       1.64%       1.73%          1.18%          2.2%
 =======================================  ==========  ==========  =============  =============  =====
 
-The sum adds the worst point of each level, which lie in different places, and lies 0.55 to 0.64
+The sum adds the worst point of each level, which lie in different places, and lies 0.45 to 0.59
 points under the flat figure: the hierarchical top takes each strap piece's current at its crossing
 and the slice's own analysis holds its straps at the supply, so neither counts the current that runs
 along a slice's M5 strap between two crossings, 5.4 um apart. The flat figure is the bound, and the
 slice's draw is uneven: much of it is near its twiddle SRAMs and multipliers, and on both nets of the
 full outline the flat worst point is a supply pin of one SRAM in slice 0
 (``u_engine.g_twiddle[1].u_table.u_macro``). The flat figures come from the flat layouts' power groups
-of run 28, partial runs; neither flat layout has a whole-run verdict. The project's own grid analysis (``make ir-top``) spreads each
+of run 29, partial runs; neither flat layout has a whole-run verdict. The project's own grid analysis (``make ir-top``) spreads each
 slice's current along its strap pieces and reads higher than the hierarchical sign-off. With the
 straps uncut (release 1.2), the hierarchical sign-off took each strap's whole current at its middle
 and read 7.63% and 7.54% (full) and 7.27% and 6.87% (reduced).

@@ -12,7 +12,8 @@ counts the slices as placed area.
 The RTL was frozen at commit d6a405e, after the changes that run 14 records. Runs 15 to 18 build
 the same RTL, runs 19 to 27 the first change after freeze that the specification lists (the clip
 lanes' registers declared from bit 0), and run 28 the slice's playout repair and the top's data
-synchronizers in the scan chains (specification, "Changes after RTL freeze").
+synchronizers in the scan chains, and run 29 the take of a lane start in its own cycle
+(specification, "Changes after RTL freeze").
 
 .. csv-table::
    :header: "Run", "Level", "Width", "Stage", "WNS ps", "TNS ns", "Hold ps", "Overflow", "DRC", "Cells", "Util"
@@ -94,3 +95,7 @@ synchronizers in the scan chains (specification, "Changes after RTL freeze").
    "`28 <28-release-1.4.rst>`__", "top", "16", "release sign-off full, synchronizers in the chains, PASS", "+24.1 so", "0", "+10.0 so", "0", "0", "24,944", "83%"
    "`28 <28-release-1.4.rst>`__", "top", "16", "release sign-off reduced, PASS", "+40.0 so", "0", "+13.4 so", "0", "0", "27,167", "88%"
    "`28 <28-release-1.4.rst>`__", "block", "16", "flat groups full / reduced in make signoff (4 h 59 min), full slack failed", "-6.3 / +5.8 so", "-0.006 / 0 so", "+10.0 / +13.5 so", "n/a", "n/a", "n/a", "n/a"
+   "`29 <29-release-1.5.rst>`__", "slice", "16", "release sign-off, take in the start's cycle, PASS", "+18.0 so", "0", "+12.5 so", "0", "0", "39,582", "53%"
+   "`29 <29-release-1.5.rst>`__", "top", "16", "release sign-off full, fabric input margin, PASS", "+45.0 so", "0", "+12.7 so", "0", "0", "29,819", "84%"
+   "`29 <29-release-1.5.rst>`__", "top", "16", "release sign-off reduced, PASS", "+20.3 so", "0", "+15.8 so", "0", "0", "26,379", "88%"
+   "`29 <29-release-1.5.rst>`__", "block", "16", "flat groups full / reduced in make signoff (5 h 49 min), full timing again without the stale pending row, all passed", "+16.8 / +16.8 so", "0 / 0 so", "+4.4 / +12.5 so", "n/a", "n/a", "n/a", "n/a"
