@@ -451,7 +451,7 @@ bench-top:
 
 # continuous integration
 # every step runs, and the last line counts them
-CI_STEPS := design-files check-model bench-slice bench-top place-slice check-slice xcheck scan-shift-slice check-demo equiv-slice early-slice \
+CI_STEPS := design-files check-model bench-slice bench-top bench-width place-slice check-slice xcheck scan-shift-slice check-demo equiv-slice early-slice \
   views-slice synth-top place-top check-top check-pins-demo early-top
 
 ci:
@@ -492,6 +492,34 @@ bench-directed:
 	  log=$(VERIF_OUT)/directed/$$run.log; \
 	  $(SIM) $(SIM_OPTIONS) $(DIRECTED_FILES) +test=$$run $(DIRECTED_ARGS) > $$log 2>&1 || failed=1; \
 	  if grep -qx "BENCH PASS" $$log; then tail -2 $$log; else tail -20 $$log; echo "failed: $$run"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# the top testbench's run width, which plays the case made for the package's butterfly width on every
+# antenna: with the package as written, and with a copy of it in which only BUTTERFLY_WIDTH differs, at
+# the other end of its accepted range (20); each run must end in BENCH PASS
+BENCH_WIDTHS := 20
+BENCH_WIDTH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: bench-width
+bench-width:
+	mkdir -p $(VERIF_OUT)/width
+	failed=0; \
+	for width in package $(BENCH_WIDTHS); do \
+	  log=$(VERIF_OUT)/width/width-$$width.log; \
+	  package=rtl/cfr_pkg.sv; \
+	  if [ $$width != package ]; then \
+	    package=$(VERIF_OUT)/width/$$width/cfr_pkg.sv; mkdir -p $(VERIF_OUT)/width/$$width; \
+	    sed -E "s/^( *localparam int BUTTERFLY_WIDTH = )[0-9]+;/\1$$width;/" rtl/cfr_pkg.sv > $$package; \
+	    if ! grep -qx "  localparam int BUTTERFLY_WIDTH = $$width;" $$package; then \
+	      echo "no BUTTERFLY_WIDTH line in rtl/cfr_pkg.sv to set to $$width"; failed=1; continue; \
+	    fi; \
+	  fi; \
+	  $(SIM) $(SIM_OPTIONS) $(BENCH_WIDTH_MODELS) $$package $(filter-out rtl/cfr_pkg.sv,$(TOP_RTL)) tb/ofdm_cfr_tb.sv \
+	    +test=width > $$log 2>&1 || failed=1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "width $$width: $$(tail -2 $$log | head -1)"; \
+	  else tail -20 $$log; echo "failed: width $$width"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
